@@ -1,0 +1,47 @@
+{
+  "top": "cdu",
+  "files": [
+    "rtl/cdu_pkg.sv",
+    "rtl/cdu_sync.sv",
+    "rtl/cdu_clock_gate.sv",
+    "rtl/cdu_sram_256x34.sv",
+    "rtl/cdu_sram_256x128.sv",
+    "rtl/cdu_sram_256x64.sv",
+    "rtl/cdu_sram_2048x39.sv",
+    "rtl/cdu_bank_ingress.sv",
+    "rtl/cdu_bank_issue.sv",
+    "rtl/cdu_bank_lookup.sv",
+    "rtl/cdu_bank_egress.sv",
+    "rtl/cdu_bank.sv",
+    "rtl/cdu_port.sv",
+    "rtl/cdu_crossbar.sv",
+    "rtl/cdu_task_table.sv",
+    "rtl/cdu_abort_walker.sv",
+    "rtl/cdu_reg_port.sv",
+    "rtl/cdu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "cdu_tb",
+    "files": ["tb/cdu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cdu_model.py",
+  "macros": ["fakeram7_256x34", "fakeram_256x128", "fakeram_256x64", "fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cdu/config.tcl", "sdc": ["flow/cdu/func.sdc", "flow/cdu/shift.sdc"]},
+  "goal": {"figure": "bench_lookups_per_1000_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
