@@ -1,12 +1,120 @@
 Specification of the conflict detection unit
 =============================================
 
+The conflict detection unit (CDU) is the speculative-access ordering table of
+one accelerator tile. Each of the tile's four cores sends it the reads and
+writes of its speculative tasks, and the CDU compares each access with the
+tasks that have already touched the same cache line. An access that breaks
+timestamp order aborts the later task, and the CDU then walks that task's
+logged lines and children to remove its records and abort the tasks that
+depended on it. A commit walks the same way and clears the task's records.
+
+The interface specification defines everything that can be seen at the ports
+and registers, and it decides all questions of behaviour. This document
+describes how the block is built to meet it, and derives the sizes and margins
+that the implementation and its checks rely on. Figures that rest on the
+fakeram SRAM models are marked as estimates, because those models have one
+typical timing view and an abstract layout.
+
+Levels and names
+----------------
+
+The block is built in two levels. The bank partition ``cdu_bank`` holds one
+quarter of the line records and is hardened once, then placed four times. The
+top level ``cdu`` holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``cdu``
+     - Core ports, crossbar, task tracking, abort walker, register port and
+       three SRAMs
+   * - Partition
+     - ``cdu_bank``
+     - Placed as ``u_bank0`` to ``u_bank3``, four SRAMs each
+   * - Core clock
+     - ``clk``
+     - 1.25 ns in ``func``
+   * - Register clock
+     - ``reg_clk``
+     - 10 ns in ``func``, asynchronous to ``clk``
+   * - Modes
+     - ``func``, ``shift``
+     - In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - Active low, one per clock domain
+   * - Port prefixes
+     - ``core_``, ``task_``, ``reg_``, ``scan_``
+     - The constraints and the locked limits match on these
+   * - Sizing parameter
+     - ``REQ_QUEUE_DEPTH``
+     - Queue entries per core port in each bank
+
+Units
+-----
+
+Each unit is one module in a file of the same name. The bank's units run in a fixed
+order along its pipeline, and the top's units sit around the crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``cdu_bank_ingress``
+     - bank
+     - One queue of ``REQ_QUEUE_DEPTH`` entries per core port and one probe
+       queue of four entries, with a credit back to the top for each entry
+       freed
+   * - ``cdu_bank_issue``
+     - bank
+     - Read and write phase, the memory sweep after reset, and the choice of
+       one probe or lookup per read cycle (probes first, then the core queues
+       round-robin)
+   * - ``cdu_bank_lookup``
+     - bank
+     - The read, compare, merge and write-back loop over both ways of a set
+   * - ``cdu_bank_egress``
+     - bank
+     - Verdict, probe completion and victim outputs, all from registers
+   * - ``cdu_port``
+     - top
+     - One per core port. Request register, task state check, refusals at
+       the port, verdict queue and verdict output
+   * - ``cdu_crossbar``
+     - top
+     - Bank hash, credits per port and bank, at most one lookup per bank per
+       cycle, and the return of bank verdicts to their ports
+   * - ``cdu_task_table``
+     - top
+     - Begins, task state, log count and child count in flip-flops, the log
+       append queue, log overflow, the child list and the drain counters
+   * - ``cdu_abort_walker``
+     - top
+     - Pending set, one walk at a time for aborts and commits, probes and
+       reports
+   * - ``cdu_reg_port``
+     - top
+     - Four-phase handshake between ``reg_clk`` and ``clk`` and the registers
+   * - ``cdu_sram_*``
+     - both
+     - Wrappers of the four SRAM macros
+   * - ``cdu_sync``, ``cdu_clock_gate``
+     - both
+     - Wrappers of the two-stage synchronizer and of the kit's clock gate
+
 Partition boundary
 ------------------
 
 ``cdu_bank`` is hardened once and placed four times (``u_bank0`` to
 ``u_bank3``). All its ports are in the ``clk`` domain. ``rst_n`` of the bank is
-the top's synchronised reset, used as data. A line is carried as its bits
+the top's synchronized reset, used as data. A line is carried as its bits
 36:2. Bits 9:2 select the set and bits 36:10 are the tag. Bits 1:0 follow from
 the bank and the hash, so they are not stored.
 
@@ -24,7 +132,7 @@ the bank and the hash, so they are not stored.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from the top's synchroniser
+     - Synchronous reset, active low, from the top's synchronizer
    * - ``scan_en``
      - in
      - 1
@@ -40,7 +148,7 @@ the bank and the hash, so they are not stored.
    * - ``lookup_port``
      - in
      - 2
-     - Core port of the request; selects the queue
+     - Core port of the request, which selects the queue
    * - ``lookup_write``
      - in
      - 1
@@ -120,7 +228,7 @@ the bank and the hash, so they are not stored.
    * - ``verdict_first``
      - out
      - 1
-     - A new entry was recorded: the top appends the line to the log
+     - A new entry was recorded, so the top appends the line to the log
    * - ``verdict_task``
      - out
      - 8
@@ -154,3 +262,582 @@ The bank has one queue of ``REQ_QUEUE_DEPTH`` entries for each core port and
 one probe queue of four entries. The crossbar holds a credit for each entry
 and sends only when it has one. Credits start full after reset. Victims come
 out in the same cycle as the verdict or ``probe_done`` that they belong to.
+
+Each bank input goes straight into a register in the bank, and each bank
+output comes straight from one. The top registers the signals on its side
+too, so a whole cycle is left for the wire between the partition pins and the
+crossbar.
+
+Bank pipeline
+-------------
+
+Each bank reads its SRAMs on even cycles and writes them on odd cycles, by a
+phase register that starts after reset. A lookup reads the tag and record
+words of both ways of its set in a read cycle. In the following write cycle
+the request is compared with the two tags and six entries straight from the
+SRAM outputs, the slot or way is chosen, the new words are merged, and the
+words that changed are written at the end of that cycle. The next lookup of
+the same set reads on the following even cycle and sees the new words, so no
+bypass is needed. The fakeram models give defined read data only in the cycle
+right after a read, which is the cycle in which we use it.
+
+This SRAM-to-SRAM path is the block's critical loop. It is built in LVT, with
+all compares in parallel and one-hot selects. The budget below is an
+estimate, since the macros have one typical view, which the constraints derate
+by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1250
+   * - Setup uncertainty
+     - -40
+   * - SRAM clock to output, 218 ps with 10% derate
+     - -240
+   * - SRAM setup of the write data, 50 ps with 10% derate
+     - -55
+   * - Left for logic, wires and skew
+     - 915
+
+We plan for about 850 ps of logic and keep the rest for the wires across a
+way's logic column and for skew between the macros' clock pins.
+
+A probe takes a bank slot like a lookup. A rollback removes the
+victim's entry. Where that entry is a write, or is no longer on the line, the
+probe also aborts all other entries whose timestamp is equal to or later than
+the victim's. A clear removes the entry and aborts nobody. A line left with no
+valid entry has its tag invalidated.
+
+Latency
+-------
+
+An uncontended request is counted in ``clk`` edges after the edge that
+accepts it at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Step
+   * - 0
+     - ``cdu_port``
+     - Request captured
+   * - 1
+     - ``cdu_crossbar``
+     - Bank chosen, credit taken, request registered toward the bank
+   * - 2
+     - ``cdu_bank_ingress``
+     - Queue entry written at the partition input
+   * - 3 or 4
+     - ``cdu_bank_issue``
+     - SRAM read on the next even cycle
+   * - 4 or 5
+     - ``cdu_bank_lookup``
+     - Write-back, and verdict registered at the partition output
+   * - 5 or 6
+     - ``cdu_crossbar``
+     - Verdict captured at the top
+   * - 6 or 7
+     - ``cdu_port``
+     - Verdict valid at the port
+
+The interface specification (section Verdict) bounds the latency at 12 edges
+for a request whose bank has nothing else queued or in progress. The table
+gives 7 at most, but two more terms count against the bound. The banks run in
+lockstep, so verdicts of one port from several banks can land on the same
+edge, and the port sends out one per cycle. Because a port accepts a request
+only while its verdict has a reserved place in the verdict queue, a queue of
+four places holds at most three verdicts ahead of any other. The remaining two
+edges are kept as spare registers, one each way across the partition boundary,
+for the long wires to the two northern partitions (see Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Edges
+   * - Path through an idle bank, worst read phase
+     - 7
+   * - Wait behind verdicts of the same port, four-place verdict queue
+     - 3
+   * - Spare register toward the banks
+     - 1
+   * - Spare register back from the banks
+     - 1
+   * - Total
+     - 12
+
+Each added place in the verdict queue costs one edge, so with eight places
+and no spare register the bound would be exceeded by two edges. Begins and
+requests refused at the port never enter a bank and pass the same verdict
+queue, so they meet the same bound.
+
+Each lookup or probe ahead of a request in its bank adds at most two edges.
+For example, when all four ports send to bank 0 on one edge, the last of them
+has three lookups ahead, so its bound is 12 + 3 x 2 = 18 edges, and in the
+pipeline above it arrives at edge 7 + 6 = 13. The latency run of the testbench
+measures the uncontended case, and the workload run records the worst latency
+that it sees.
+
+Throughput
+----------
+
+Each bank completes one lookup every two cycles, so the four banks give a
+peak of two lookups per cycle, 1.6 x 10^9 per second at 800 MHz. The workload
+run counts lookups completed in 1,000 cycles of steady state, so its goal is
+2,000. The peak holds only while lines spread evenly over the banks, no walk
+is running, and first touches average at most one per cycle.
+
+Two shared resources set these conditions. The access log has one port, and
+each first touch uses it twice, once for the append and once more when its
+task's walk reads it back. Each probe also takes a bank slot. With f first
+touches per lookup and r lookups per cycle, the limits are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - No walk running
+     - Commits running
+   * - Access log port
+     - f r <= 1
+     - 2 f r <= 1
+   * - Bank slots
+     - r <= 2
+     - r (1 + f) <= 2
+
+Take tasks that read and then write each of their lines, and commit. Then f is
+1/2. With no walk running the log takes one append per cycle at r = 2, so the
+peak holds. With commits running the log limits r to 1/(2 f) = 1 lookup per
+cycle, and the banks would allow 2/(1 + f) = 1.33, so the rate falls to about
+1,000 per 1,000 cycles. The log append queue stops the ports when it fills. The
+workload run reports the rate with commits running as a second, recorded
+figure.
+
+The verdict queues also bound the rate. Four ports with four places each keep
+at most 16 requests in flight, so by Little's law two lookups per cycle need a
+mean latency of at most 8 edges. The uncontended path takes 6 or 7, which
+leaves about one edge for queueing in the banks. The workload run shows whether
+that is enough. If it is not, the verdict queue must grow, and the latency
+budget above gives up a spare register for each added place.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Where
+     - Use
+     - Size (um)
+   * - ``fakeram7_256x34``
+     - 8
+     - 2 per bank
+     - Tag and line state, one per way
+     - 8.93 x 42.0
+   * - ``fakeram_256x128``
+     - 8
+     - 2 per bank
+     - Three accessor entries, one per way
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 2
+     - top
+     - Task table and child list
+     - 16.72 x 42.0
+   * - ``fakeram7_2048x39``
+     - 1
+     - top
+     - Access log
+     - 20.33 x 166.6
+
+That is 19 macros. Each macro sits behind its ``cdu_sram_*`` wrapper. The
+macros are single-port with no write mask, so a write always covers a whole
+word and a change of part of a word is a read-modify-write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Word, high to low
+   * - Tag, per way
+     - Set, line bits 9:2
+     - ``{6'b0, valid, line[36:10]}``
+   * - Record, per way
+     - Set
+     - ``{2'b0, entry2, entry1, entry0}``
+   * - Entry in a record
+     -
+     - ``{valid, write, task[7:0], timestamp[31:0]}``, 42 bits
+   * - Task table
+     - Task ID
+     - ``{23'b0, has_parent, parent[7:0], timestamp[31:0]}``
+   * - Child list
+     - Task ID
+     - Eight 8-bit slots, child i at bits 8i+7 to 8i
+   * - Access log
+     - Task ID x 8 + i
+     - ``{2'b0, bank[1:0], line[36:2]}``, for the task's i-th line
+
+A free entry and the record of a free way are all zeros. The log of task 5,
+for example, takes addresses 40 to 47, filled in order of first touch. A
+probe needs only the bank and line bits 36:2, so the log stores those.
+
+The SRAM contents are random at power-up, so the top keeps all validity
+bits in flip-flops instead. For each of the 256 tasks it holds the state (free,
+running, aborting or committing), the log count and the child count (0 to 8
+each), and a pending bit. That is 256 x (2 + 4 + 4 + 1) = 2,816 flip-flops,
+which also lets the four ports check task states and the log take one append
+per cycle without a read of the task table.
+
+Initial sweep
+-------------
+
+After reset each bank writes zero words into all four of its SRAMs, one set
+per cycle, and raises ``ready`` with the last write. The macros at the top need
+no sweep because their validity is held in flip-flops. The reset release takes
+four edges to reach the banks' registers (see Resets), and the sweep takes 256
+more, which gives the 260 cycles of the interface specification (section
+Resets). Until all four banks are ready, ``core_req_ready`` and
+``task_commit_ready`` stay 0, and ``STATUS`` shows the block as not
+initialised.
+
+Task tracking and walks
+-----------------------
+
+A request retires when its verdict is out and its log append, child-list
+write or overflow probe is done. Two counters track the requests in flight,
+and each request carries an epoch bit that names the counter it belongs to. A
+walk starts by flipping the epoch and waits until the old counter is empty, so
+it covers every request accepted before it, begins included. A begin retires
+only once its read-modify-write of the parent's child word has landed.
+
+Victims from the banks go into a pending set of 256 bits, which takes up to
+one victim list per bank per cycle and never stalls a bank. A victim is
+accepted only while its task is running. The walker takes one pending task at
+a time and works through these steps in order.
+
+1. Mark the task aborting in the cycle it is taken, so the ports refuse its
+   new requests.
+2. Drain the requests accepted before that cycle.
+3. Read the task's timestamp from the task table.
+4. Send one rollback probe for each logged line to the line's bank.
+5. Read the task's child word and mark pending each listed child that is
+   running and whose parent field names the task.
+6. Wait until every probe is done, then send the abort report.
+
+A commit takes the same walk with clear probes and ends in a commit report.
+It waits in a one-entry buffer and starts only when no abort is pending or
+being walked.
+
+A task's ninth distinct line has already been recorded in its bank when the
+top sees that the log is full, and a later access of the same task may already
+have merged into that entry. The top therefore marks the task pending and
+sends a rollback probe for that line before the request retires, and the
+verdict is log overflow.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - ``func``
+     - ``shift``
+     - Tree
+   * - ``clk``
+     - south
+     - 1.25 ns
+     - 10 ns
+     - One tree in each partition, balanced at the top
+   * - ``reg_clk``
+     - east
+     - 10 ns, asynchronous
+     - 10 ns
+     - Top only, for the register port
+
+No clock is divided or generated inside the block, and all registers are on
+one of these two clocks or on a gated branch of them. Each partition builds a
+``clk`` tree of its own. The top builds its tree to the partitions' clock pins and
+to its registers, and balances them using the insertion delay from each
+partition's timing view. Flat timing across the hierarchy checks the result.
+
+The register port crosses into ``clk`` by its four-phase handshake. The
+request is synchronized into ``clk`` by ``cdu_sync``, and the request's data,
+which the master holds while ``reg_req`` is 1, is sampled only once the
+synchronized request has risen. The acknowledge goes back through a second
+``cdu_sync`` in ``reg_clk``. The constraints bound these crossings by a
+maximum delay that ignores clock latency, and waive only their hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``core_*``
+     - 500 ps
+     - 560 ps
+   * - ``task_*``
+     - 600 ps
+     - 625 ps
+   * - ``reg_*``
+     - 5 ns
+     - 5 ns
+
+These budgets leave little of the cycle inside the block, so each core and
+task port goes straight into or comes straight from a register, and
+``core_req_ready`` does not depend on any input.
+
+Resets
+------
+
+Each domain has one reset. The raw ``rst_n`` and ``reg_rst_n`` pins go only
+into one ``cdu_sync`` each, in their own domain. Everywhere else the
+synchronized reset is used as data, because the kit has no scan flip-flop with
+an asynchronous reset. Datapath storage such as queue entries has no reset,
+and all valid bits, pointers, counters and state registers have one.
+
+In the ``clk`` domain the synchronized reset goes through one distribution
+register at the top, and from there to the banks, which register it once
+more. The reset path is therefore four registers deep. Counting from the first
+edge that samples ``rst_n`` low, the top's registers enter reset at edge 3 and
+the banks' at edge 4. Until the reset takes hold inside it, a bank still sends
+verdicts, victims, credits and ``ready`` = 1 from before the reset. The top
+must still be in reset when those reach its capture registers at edge 4, and
+it must leave reset only after it has captured ``ready`` = 0, which is there
+from edge 5. An asynchronous edge can be sampled one cycle late, so a reset of
+L cycles holds each register for at least L - 1 edges, and the top stays in
+reset from edge 3 to edge L + 1. Leaving after edge 5 needs L >= 4. The
+interface specification asks for 8 cycles, which keeps a margin of 4.
+
+The ``reg_clk`` side works the same way with two synchronizer stages, and its
+registers enter reset at edge 2. They clear the request toward ``clk``. The
+``clk`` side sees the request fall and drops its acknowledge within three
+``clk`` cycles (3.75 ns, under one ``reg_clk`` cycle), and the fall passes back
+through two ``reg_clk`` stages, so the handshake is idle again at edge 5. The
+``reg_clk`` side must still be in reset then, otherwise the master's first
+access after the reset could be taken for the old one's acknowledge. It stays
+in reset to edge L, which needs L >= 5 against the 8 cycles asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Path in its domain
+     - Needed
+     - Minimum length
+   * - ``rst_n``
+     - 2 synchronizer stages, 1 at the top, 1 in each bank
+     - 4 ``clk`` cycles
+     - 8 ``clk`` cycles
+   * - ``reg_rst_n``
+     - 2 synchronizer stages, then the handshake's round trip
+     - 5 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles
+
+Each reset clears only its domain. ``rst_n`` alone leaves the ``reg_clk``
+side as it is, and the ``clk`` side of a register access in progress sees the
+held request again after the reset and performs it again. A register
+access can be repeated with the same outcome, so the master sees one access.
+``reg_rst_n`` alone leaves the ``clk`` registers as they are, and the ``clk``
+side finishes its half of the handshake as usual. No port accepts a transfer
+while the logic behind it is in reset, since each ready is a register that
+the reset clears.
+
+Scan
+----
+
+Scan is full. All flip-flops are scan flip-flops except the first stage of
+each synchronizer, and the scan flops are swapped in after synthesis and
+stitched after placement. Chains stay within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+   * - 0 to 7
+     - Bank b on chains 2b and 2b + 1
+     - ``clk``
+   * - 8, 9
+     - Top
+     - ``clk``
+   * - 10
+     - Top, register port
+     - ``reg_clk``
+
+In ``func``, ``scan_en`` is held at 0. In ``shift`` it is 1 and both clocks run
+at 10 ns.
+
+Clock gating
+------------
+
+Each wide group of registers that loads under an enable is clocked through
+``cdu_clock_gate``, the kit's ICG cell behind a wrapper. This covers the queue
+entries, the request and verdict data registers and the flip-flop arrays of
+the task table. Synthesis infers no further gates. The gate's test enable is
+``scan_en``, so all gates are open in ``shift`` and the chains shift through
+gated registers. The gate samples its enable before the rising edge, so an
+enable should come from a register or a short cone of logic.
+
+Floorplan
+---------
+
+The partition is sized from its cell and macro areas at 50% utilization. We
+take an average of 0.12 um2 per cell, which a mix of about one scan flop
+(0.36 um2) to four small gates (about 0.06 um2) gives. The cell area is an
+estimate until trial synthesis, and the macro areas are those of the fakeram
+abstracts, so the sizes below are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - um2
+   * - Cells
+     - 24,000 x 0.12
+     - 2,880
+   * - Record SRAMs
+     - 2 x 16.72 x 84.0
+     - 2,809
+   * - Tag SRAMs
+     - 2 x 8.93 x 42.0
+     - 750
+   * - Core at 50%
+     - (2,880 + 3,559) / 0.5
+     - 12,878
+
+The macros decide the shape. All signal pins of these SRAMs lie on one
+side edge, on M4, over the macro's whole height, so no macro may stand in
+front of another's pin edge. A record SRAM on top of a tag SRAM would take
+84 + 42 = 126 um, which does not fit. The record SRAMs therefore stand at the
+west and east edges with their pin edges facing inward, and the two tag SRAMs
+stand back to back in the middle, each facing its record SRAM across a
+logic column of about 36 um. Way 0 is on the west side and way 1 on the east.
+The lookup loop joins the two columns above and below the tags. The width
+follows as 16.72 + 36 + 8.93 + 8.93 + 36 + 16.72 = 123.3, so 124 um, and the
+height as 12,878 / 124 = 104 um, which leaves 20 um of height beyond the
+84 um record SRAMs for halos and the logic at the pins. The final sizes are fixed only
+once the macro outlines and halos are drawn.
+
+All 267 pins of the partition (167 inputs, 100 outputs) are on its
+south edge near the center. At a spacing of 0.2 um they take about 53 um of
+the 124 um edge. Signals route on M1 to M6. A routing blockage covers one
+third of the M6 tracks, and the partition's abstract leaves that third open,
+so the top can route the tile's network bus over the partitions.
+
+The top is about 385 x 255 um, which is close to 1.5:1. The four partitions
+form a 2 x 2 block with 12 um channels in the east of the die, above a south
+band of about 30 um that holds the core ports and the crossbar. A west column
+of about 105 um holds the access log, task table, child list and abort
+walker, with the task unit pins on the north edge above it. The 166.6 um access
+log fits the 225 um of height above the south band. The register port sits at
+the east end of the south band, next to its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Arithmetic
+     - um
+   * - Width
+     - 105 + 12 + 124 + 12 + 124 = 377, plus 8 at the east edge
+     - 385
+   * - Height
+     - 30 + 104 + 12 + 104 = 250, plus 5 at the north edge
+     - 255
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South
+     - ``core_*``, ``clk``, ``rst_n``, ``scan_*``
+   * - North
+     - ``task_*``
+   * - East
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+
+The wires to the two northern partitions are the longest in the design. They
+run about 130 um from the south band, over the southern partitions on M7 or
+through the 12 um channel between them, and the spare registers of the
+latency budget are kept for them. The top routes signals up to M7 and its
+supply on M8 and M9, joined to the partitions' grids.
+
+Power
+-----
+
+The static IR drop may be at most 3% of the supply on each rail. The drops of
+the two levels add, so the limit is split as 1% inside a partition and 2% at
+the top. The check runs at the typical corner, 0.7 V, so a partition may
+drop 7 mV from its pins to its cells, and the top 14 mV from its supply to
+the partitions' pins and its own cells.
+
+The macros are taken at the power that the requirements give, since their
+models have no power data. Logic power comes from the activity of the
+workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Macro power
+     - Current at 0.7 V
+   * - ``cdu_bank``
+     - 2 x 3 mW (256x128) + 2 x 1.5 mW (256x34)
+     - 9 mW
+     - 12.9 mA
+   * - ``cdu`` alone
+     - 3 mW (2048x39) + 2 x 2 mW (256x64)
+     - 7 mW
+     - 10.0 mA
+   * - ``cdu`` with four banks
+     - 7 mW + 4 x 9 mW
+     - 43 mW
+     - 61.4 mA
+
+Cell counts and queue depth
+---------------------------
+
+We plan 24,000 cells per partition and 15,000 at the top, about 111,000 in
+all. The sign-off configuration holds each level to twice its planned count.
+
+``REQ_QUEUE_DEPTH`` moves the size most. Each entry holds 82 bits (write,
+non-speculative, tag, task, timestamp, line and epoch), and each bank has four
+queues, so a step of one in the depth adds 4 x 82 = 328 flip-flops and about
+as many gates for the read selection, roughly 650 cells per bank. From 4 to 8
+that is about 2,600 cells, 11% of the partition.
+
+The depth is set by the credit loop. A credit taken at edge 1 frees its entry
+when the entry is read at edge 3 or 4, and returns through the bank's and the
+top's registers to be usable again at edge 6 or 7. One port alone can then
+keep a bank busy (one lookup every two cycles) with 3 entries, and the fourth
+covers the round-robin among ports. With 2 entries one port alone gets only
+one lookup every three cycles from a bank, but the peak rate does not depend
+on the depth, because four ports share each bank. We plan 4 and choose the
+final value in the range 2 to 8 after trial synthesis.
+
+Verification
+------------
+
+The ordering protocol is model-checked in Murphi before the bank and walker
+RTL, in one model of the messages and one of the bank pipeline cycle by cycle,
+as described in the protocol model document. A Python reference model gives
+the expected verdicts and reports, and the self-checking top-level testbench
+compares the RTL against it. The partition is tested where it stands, inside
+the top's testbench. Each finding of the design review has a testbench case
+or a run that covers it.

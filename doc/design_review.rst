@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan of the CDU was reviewed before any design work by readers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets, and reported only faults
+that they could show with a failing case. The plan was fixed for every
+finding, and no requirement was eased. A finding is rated serious when it
+gives a wrong verdict, a lost or extra report, or a target that cannot be met.
+
+Each finding is covered by a case of the testbench run ``review`` (cases
+``r1`` to ``r9``), by the runs ``workload`` and ``latency``, or by the
+placed-design check in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Task T already has eight logged lines and reads a new line L, then
+       writes it one cycle later. The read records T on L and the write
+       merges into that entry, so it is granted without being a first touch.
+       A clear probe for the overflowing read would then leave T's write on L
+       with neither a record nor a log entry, and later readers of T's data
+       would never be aborted.
+     - serious
+     - A ninth first touch aborts its task. The top marks the task pending
+       and sends a rollback probe, not a clear, for the line before the
+       request retires, and the verdict is log overflow.
+     - ``review`` case ``r1``
+   * - R2
+     - Victim V is being walked, with its pending bit cleared and its entries
+       not yet probed, when another bank names V again. The bit is set again,
+       V's walk reports, the ID is reused for a new task N, and the walker
+       then aborts N and sends a second report.
+     - serious
+     - A victim enters the pending set only while its task is running. The
+       walker marks a task aborting in the cycle it takes it, and victims
+       that are aborting, committing or free are dropped.
+     - ``review`` case ``r2``
+   * - R3
+     - (a) A set holds two lines whose entries belong to tasks with
+       timestamps 2 and 9 and timestamps 3 and 8, and the task with
+       timestamp 5 misses on a third line. Aborting the task with timestamp 9
+       frees a slot but no way, so the request never gets an outcome. (b) The
+       earliest task reads lines X, X + 1024 and X + 2048, all in one set. It
+       is itself the latest candidate for the third line, so that access is
+       refused for capacity forever and no later task can commit.
+     - serious
+     - A way is taken only when every task on it is later than the requester,
+       and then all of them are aborted. Otherwise the request is refused for
+       capacity. Non-speculative reads and writes let the earliest live task
+       access a line without recording it, so that task always finishes.
+     - ``review`` case ``r3``
+   * - R4
+     - Child C of parent P is aborted and its ID is reused under another
+       parent. P's child slot still names the ID, so P's abort aborts the new
+       task and its subtree. Slots are never freed either, so a ninth child
+       has no defined outcome.
+     - serious
+     - The walker marks a listed child pending only while the child is
+       running and its parent field names the walked task. A parent lists at
+       most eight children in its life, and a ninth begin is refused with
+       child list full.
+     - ``review`` case ``r4``
+   * - R5
+     - P is pending, and a begin of its child C is accepted just as the walker
+       takes P. The begin's verdict is out at once, so it counts as retired
+       before its read-modify-write of P's child word lands. The walk reads
+       the child word without C, and C survives its aborted parent.
+     - serious
+     - A begin retires only when its child-list write is done, so the
+       walker's drain covers it. Child counts are held in flip-flops.
+     - ``review`` case ``r5``
+   * - R6
+     - V wrote line X. Before V's rollback a capacity abort reuses V's way
+       for another line, and R then reads X in a fresh way and gets V's data.
+       V's probe finds no entry of V, so it cannot tell that V wrote X, and R
+       is not aborted.
+     - serious
+     - The rollback probe carries the victim's timestamp. Where the victim's
+       entry is a write or is no longer there, the probe aborts every other
+       accessor of the line later than the victim (equal included, see S2).
+     - ``review`` case ``r6``
+   * - R7
+     - The access log has one port, used by every first touch and again by
+       the walk of its task, and every probe takes a bank slot. With tasks
+       that read and then write each line and then commit, half the lookups
+       are first touches, and the log alone limits the rate to one lookup per
+       cycle instead of two.
+     - serious
+     - The peak of two lookups per cycle is stated for lines spread evenly,
+       no walk running and at most one first touch per cycle. An append queue
+       stops the ports when it is full. The rate with commits running is
+       reported as a second figure.
+     - ``review`` case ``r7``, run ``workload``
+       (``lookups_per_1000_cycles`` against its goal,
+       ``commit_lookups_per_1000_cycles`` recorded)
+   * - R8
+     - All four ports send to bank 0 on one edge. The fourth verdict arrives
+       at edge 13, over the 12-cycle bound, and a commit probing three lines
+       of that bank adds six more cycles.
+     - serious
+     - The 12-cycle bound is stated for a request whose bank has nothing else
+       queued. Each lookup or probe ahead of it adds at most two cycles, and
+       the interface specification gives that bound too. The testbench also
+       reports the worst latency under the workload.
+     - ``review`` case ``r8``, run ``latency`` (``verdict_cycles``), run
+       ``workload`` (``worst_verdict_cycles`` recorded)
+   * - R9
+     - One port's requests to banks 0 and 1, accepted at edges 0 and 1, are
+       read on the same even edge, so two verdicts are due on that port at
+       once and the core has no ready. Up to four can coincide, and the same
+       lockstep puts up to four log appends on one edge.
+     - serious
+     - Each port has a verdict queue that takes four verdicts a cycle and is
+       bypassed when empty. A port accepts a request only while its verdict
+       has a reserved place. First touches enter an append queue.
+     - ``review`` case ``r9``
+   * - R10
+     - The record SRAM (16.72 x 84 um) and the tag SRAM (8.93 x 42 um) have
+       all their signal pins on one edge, on M4, over the full height. A
+       record stacked on a tag with the pin edges aligned takes 126 um
+       against the partition's 104 um, and a tag beside a record blocks the
+       record's pins.
+     - serious
+     - The record SRAMs stand at the west and east edges facing inward, and
+       the tags stand back to back in the middle, each facing its record
+       across a logic column of about 36 um. The sizes are fixed only after
+       the outlines and halos are drawn.
+     - Partition floorplan and the placed-design check in CI (macro
+       positions, orientation, halos, utilization)
+
+Second reading
+--------------
+
+A second reading of the fixed plan against the interface specification found
+four more cases. Each is settled by a rule of the interface specification, and
+each has its own case in the run ``review`` (``s1`` to ``s4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - E (timestamp 2) read X, and D (timestamp 1) then wrote X, so E is
+       pending. The walker is still busy with another abort when the commits
+       of D and then E are offered. Walked in arrival order, E's commit
+       clears its entries and reports a commit before E's abort is walked,
+       and E's stale read of X becomes permanent.
+     - serious
+     - Aborts are walked before commits, and a commit whose task is then not
+       running or is waiting to be aborted is discarded without a report. The
+       task unit offers a commit only when every earlier task has its report
+       (interface specification, section Rules for the task unit).
+     - ``review`` case ``s1``
+   * - S2
+     - A and B both have timestamp 10. A writes X, and B then reads X, which
+       is granted because equal timestamps never conflict. C (timestamp 5)
+       writes Y, which A had read, so A is aborted. A rollback that aborted
+       only later timestamps would spare B, although B has used A's data.
+     - serious
+     - Where the victim wrote the line or its entry is gone, the rollback
+       aborts every other task on the line with an equal or later timestamp.
+     - ``review`` case ``s2``
+   * - S3
+     - Task 5 is aborted and reported, and a begin reuses ID 5 in the next
+       cycle. A request of the old task 5 still on its way from its core is
+       then taken as the new task's, and a begin naming the old task as its
+       parent attaches the child to the new task or to a free ID.
+     - serious
+     - The task unit reuses an ID only after its report, once the old task's
+       core has stopped sending with it, every request naming it as task or
+       parent has its verdict and every commit offered for it has been
+       accepted. A begin naming a free parent is refused with error.
+     - ``review`` case ``s3``
+   * - S4
+     - A set holds line X, written by V (timestamp 20), and line Y, held by a
+       task with timestamp 2. R (timestamp 5) touches a new line Z of the
+       set, so V is aborted and R is refused for capacity. If V's way were
+       cleared for Z at once, E (timestamp 1) reading X before V's rollback
+       would find no record of V's uncommitted write.
+     - serious
+     - Entries of aborted tasks stay in place until their rollback, and an
+       earlier task that meets one sees it as any other. The requester is
+       refused for capacity meanwhile and retries.
+     - ``review`` case ``s4``
