@@ -288,10 +288,11 @@ anything, except a log overflow, whose record is removed again by the abort.
 
 Latency of a verdict is counted in ``clk`` edges from the edge that accepts the
 request to the edge after which ``core_verdict_valid`` is 1. For a read or
-write whose bank has nothing else queued or in progress, it is at most 12.
-Each lookup or probe that is ahead of the request in its bank adds at most two
-cycles. Begins and requests refused at the port are not sent to a bank and
-have the same bound.
+write whose bank has nothing else queued or in progress, and whose port has
+no verdict waiting, it is at most 12. Each lookup or probe that is ahead of
+the request in its bank adds at most two cycles, and each verdict waiting
+ahead of it at its port adds one. Begins and requests refused at the port are
+not sent to a bank and have the same bound.
 
 Ordering rules
 --------------

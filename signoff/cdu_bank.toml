@@ -12,3 +12,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
+
+[[mode]]
+name = "func"
+sdc = ["flow/cdu_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cdu_bank/shift.sdc"]
+
+# Port budgets of the partition, derived from the top's floorplan in the functional constraints.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[files]
+synth = "build/cdu_bank/1_synth.v"
+odb = "build/cdu_bank/3_place.odb"
