@@ -280,9 +280,11 @@ to the same bank return in request order.
        that is not free, or begin naming a parent that is free or committing
      - 0
 
-"Aborted" in statuses 1 and 3 counts every task that the lookup sends to the
-abort walker, including one that was already waiting there. A task that is
-already being aborted or committed is not aborted again, so it is not named.
+"Aborted" in statuses 1 and 3 counts every task whose entry the lookup found
+to conflict or chose to displace, whatever the task's state. A task that is
+waiting to be aborted, or is being aborted, is named again, so that an earlier
+task learns of a write that is still to be rolled back. Only a running task is
+sent on to be aborted.
 Refused requests leave no record. Statuses 2 to 7 never record or log
 anything, except a log overflow, whose record is removed again by the abort.
 
@@ -377,9 +379,11 @@ Commits
 
 The task unit commits a task over the commit link. The commit is taken into a
 one-entry buffer, so ``task_commit_ready`` is 0 while a commit waits there.
+A commit whose task is not running when it is accepted is discarded at once.
 Aborts are walked before commits: a waiting commit starts only when no abort
-is waiting or being walked. A commit whose task is then not running, or is
-waiting to be aborted, is discarded. Otherwise every entry of the task is
+is waiting or being walked. A waiting commit is discarded when its task's
+abort is reported, and when its task is waiting to be aborted at the moment
+it would start. Otherwise every entry of the task is
 removed, without aborting anyone, and a commit report follows. A discarded
 commit gets no report of its own.
 
@@ -415,7 +419,12 @@ closes a race that the CDU cannot see.
 
 * A commit of task T is offered only when T's core has received every verdict
   of T, every task with an earlier timestamp has its report, and every other
-  task with an equal timestamp has received every verdict of its own.
+  task with an equal timestamp has its report or has finished. A task has
+  finished when its core sends no more requests for it and has every verdict
+  of it. Equal timestamps never conflict, so only a finished task can no
+  longer start an abort that reaches T.
+* A begin's timestamp is never earlier than that of a task whose commit has
+  been offered.
 * An ID is reused only after its report, when the old task's core has stopped
   sending requests with the ID, every request naming the ID as task or parent
   has its verdict, and every commit offered for the ID has been accepted.
