@@ -423,8 +423,10 @@ closes a race that the CDU cannot see.
   finished when its core sends no more requests for it and has every verdict
   of it. Equal timestamps never conflict, so only a finished task can no
   longer start an abort that reaches T.
-* A begin's timestamp is never earlier than that of a task whose commit has
-  been offered.
+* A begin's timestamp is later than that of every task whose commit has been
+  offered, and never earlier than its parent's. A rollback aborts tasks with
+  an equal timestamp, so a new task with the timestamp of a committed one
+  could otherwise abort a task whose data the committed task used.
 * An ID is reused only after its report, when the old task's core has stopped
   sending requests with the ID, every request naming the ID as task or parent
   has its verdict, and every commit offered for the ID has been accepted.
