@@ -8,6 +8,7 @@
     "rtl/cdu_sram_256x128.sv",
     "rtl/cdu_sram_256x64.sv",
     "rtl/cdu_sram_2048x39.sv",
+    "rtl/cdu_bank_queue.sv",
     "rtl/cdu_bank_ingress.sv",
     "rtl/cdu_bank_issue.sv",
     "rtl/cdu_bank_lookup.sv",
@@ -33,13 +34,15 @@
     "top": "cdu_tb",
     "files": ["tb/cdu_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/directed.txt", "tests/cases/aborts.txt", "tests/cases/review.txt", "tests/cases/registers.txt"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=directed", "+test=aborts", "+test=review",
+                 "+test=registers", "+test=core_resets", "+test=reg_resets", "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cdu_model.py",
-  "macros": ["fakeram7_256x34", "fakeram_256x128", "fakeram_256x64", "fakeram7_2048x39"],
+  "macros": ["cdu_bank", "fakeram7_256x34", "fakeram_256x128", "fakeram_256x64", "fakeram7_2048x39"],
   "platform": "asap7",
   "flow": {"config": "flow/cdu/config.tcl", "sdc": ["flow/cdu/func.sdc", "flow/cdu/shift.sdc"]},
   "goal": {"figure": "bench_lookups_per_1000_cycles", "claimed": null},

@@ -5,6 +5,7 @@
     "rtl/cdu_clock_gate.sv",
     "rtl/cdu_sram_256x34.sv",
     "rtl/cdu_sram_256x128.sv",
+    "rtl/cdu_bank_queue.sv",
     "rtl/cdu_bank_ingress.sv",
     "rtl/cdu_bank_issue.sv",
     "rtl/cdu_bank_lookup.sv",

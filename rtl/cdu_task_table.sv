@@ -1,0 +1,594 @@
+// Task table: task state, begins, child list and access log.
+// The state, log count and child count of every task are kept in flops, so
+// the ports, the begin check and the log append read them without touching a
+// macro. A begin is checked in one cycle and then writes the task table and
+// appends itself to its parent's child list by a read-modify-write. Verdicts
+// that recorded a new entry are taken one per cycle into the append register
+// and written to the log in the next cycle. A ninth line marks the task for
+// abort and sends a rollback probe for that line instead.
+module cdu_task_table (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              epoch,
+
+  // task state
+  output logic [255:0]      task_running,
+  output logic [255:0]      task_aborting,
+  output logic [8:0]        live_count,
+
+  // begins from the ports
+  input  logic [3:0]        port_begin,
+  input  logic [3:0][3:0]   port_tag,
+  input  logic [3:0][7:0]   port_task,
+  input  logic [3:0][31:0]  port_timestamp,
+  input  logic [3:0][8:0]   port_parent,
+  output logic [3:0]        begin_grant,
+  output logic              begin_verdict_valid,
+  output logic [1:0]        begin_verdict_port,
+  output logic [15:0]       begin_verdict_data,
+  output logic              begin_started,
+  output logic [1:0]        begin_retire_valid,
+  output logic [1:0]        begin_retire_epoch,
+  output logic              begin_abort_valid,
+  output logic [7:0]        begin_abort_task,
+
+  // log append from the verdict queues
+  input  logic [3:0]        head_first,
+  input  logic [3:0][7:0]   head_task,
+  input  logic [3:0][34:0]  head_line,
+  input  logic [3:0]        head_epoch,
+  input  logic [3:0][1:0]   head_port,
+  input  logic [3:0][15:0]  head_verdict,
+  output logic [3:0]        append_grant,
+  output logic [3:0]        append_hold,
+  output logic              append_verdict_valid,
+  output logic [1:0]        append_verdict_port,
+  output logic [15:0]       append_verdict_data,
+  output logic              append_retire_valid,
+  output logic              append_retire_epoch,
+
+  // log overflow
+  output logic              overflow_mark_valid,
+  output logic [7:0]        overflow_mark_task,
+  output logic              overflow_probe_request,
+  output logic [1:0]        overflow_probe_bank,
+  output logic [7:0]        overflow_probe_task,
+  output logic [31:0]       overflow_probe_timestamp,
+  output logic [34:0]       overflow_probe_line,
+  input  logic              overflow_probe_grant,
+  output logic              overflow_retire_valid,
+  output logic              overflow_retire_epoch,
+
+  // abort walker
+  input  logic [7:0]        walker_task,
+  input  logic              walker_abort_start,
+  input  logic              walker_commit_start,
+  input  logic              walker_free,
+  input  logic              walker_count_read,
+  input  logic [7:0]        walker_count_task,
+  output logic [3:0]        walker_log_count,
+  output logic [3:0]        walker_child_count,
+  input  logic              walker_log_read,
+  input  logic [10:0]       walker_log_address,
+  output logic [36:0]       log_read_data,
+  input  logic              walker_table_read,
+  input  logic [7:0]        walker_read_task,
+  output logic              walker_table_grant,
+  output logic [40:0]       table_read_data,
+  input  logic              walker_child_read,
+  output logic              walker_child_grant,
+  output logic [63:0]       child_read_data
+);
+
+  import cdu_pkg::*;
+
+  localparam logic [1:0] STATE_FREE = 2'd0;
+  localparam logic [1:0] STATE_RUNNING = 2'd1;
+  localparam logic [1:0] STATE_ABORTING = 2'd2;
+  localparam logic [1:0] STATE_COMMITTING = 2'd3;
+
+  logic [255:0][1:0] task_state;
+  logic [255:0][3:0] log_count;
+  logic [255:0][3:0] child_count;
+
+  always_comb begin
+    for (int t = 0; t < 256; t++) begin
+      task_running[t] = task_state[t] == STATE_RUNNING;
+      task_aborting[t] = task_state[t] == STATE_ABORTING;
+    end
+  end
+
+
+  // begin pipeline: check, table write with child-list read, child-list write
+  logic write_valid;
+  logic write_append;
+  logic merge_valid;
+
+  // begin register
+  logic        begin_valid;
+  logic [1:0]  begin_port;
+  logic [3:0]  begin_tag;
+  logic [7:0]  begin_task;
+  logic [31:0] begin_timestamp;
+  logic        begin_has_parent;
+  logic [7:0]  begin_parent;
+  logic        begin_check;
+  logic        begin_load;
+  logic [1:0]  begin_choice;
+  logic [1:0]  begin_priority;
+
+  // A walker table read that had to wait stops the begins for a cycle, so
+  // neither side waits long. A begin with a parent also waits one cycle
+  // behind another one, whose child-list write would meet its child-list read.
+  logic walker_table_waited;
+
+  assign begin_check = begin_valid && !(walker_table_read && walker_table_waited) && !walker_child_read &&
+                       !walker_count_read && !(write_valid && write_append && begin_has_parent);
+  assign begin_load = port_begin != 4'd0 && (!begin_valid || begin_check);
+
+  always_comb begin
+    begin_choice = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (port_begin[begin_priority + 2'(i)]) begin
+        begin_choice = begin_priority + 2'(i);
+      end
+    end
+    begin_grant = 4'd0;
+    begin_grant[begin_choice] = begin_load;
+  end
+
+  logic       begin_clk;
+  logic [8:0] chosen_parent;
+
+  assign chosen_parent = port_parent[begin_choice];
+
+  cdu_clock_gate u_begin_gate (
+    .clk(clk),
+    .enable(begin_load),
+    .scan_en(scan_en),
+    .gated_clk(begin_clk)
+  );
+
+  always_ff @(posedge begin_clk) begin
+    begin_port <= begin_choice;
+    begin_tag <= port_tag[begin_choice];
+    begin_task <= port_task[begin_choice];
+    begin_timestamp <= port_timestamp[begin_choice];
+    begin_has_parent <= chosen_parent[8];
+    begin_parent <= chosen_parent[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      begin_valid <= 1'b0;
+      begin_priority <= 2'd0;
+      walker_table_waited <= 1'b0;
+    end else begin
+      walker_table_waited <= walker_table_read & !walker_table_grant;
+      begin_valid <= begin_load | (begin_valid & !begin_check);
+      if (begin_load) begin
+        begin_priority <= begin_choice + 2'd1;
+      end
+    end
+  end
+
+  // begin check
+  logic [1:0] task_state_now;
+  logic [1:0] parent_state;
+  logic [3:0] parent_children;
+  logic       start;
+  logic       append_child;
+  logic       abort_child;
+  logic [3:0] check_status;
+  logic [7:0] check_other;
+
+  assign task_state_now = task_state[begin_task];
+  assign parent_state = task_state[begin_parent];
+  // The walker shares the count read ports and goes first.
+  logic [7:0] child_count_task;
+
+  assign child_count_task = walker_count_read ? walker_count_task : begin_parent;
+  assign parent_children = child_count[child_count_task];
+  assign walker_child_count = parent_children;
+
+  always_comb begin
+    start = 1'b0;
+    append_child = 1'b0;
+    abort_child = 1'b0;
+    check_status = STATUS_GRANTED;
+    check_other = 8'd0;
+    if (task_state_now != STATE_FREE) begin
+      check_status = STATUS_ERROR;
+    end else if (begin_has_parent && (parent_state == STATE_FREE || parent_state == STATE_COMMITTING)) begin
+      check_status = STATUS_ERROR;
+    end else if (begin_has_parent && parent_state == STATE_ABORTING) begin
+      start = 1'b1;
+      abort_child = 1'b1;
+      check_status = STATUS_ABORTING;
+      check_other = begin_parent;
+    end else if (begin_has_parent && parent_children[3]) begin
+      check_status = STATUS_CHILD_FULL;
+      check_other = begin_parent;
+    end else begin
+      start = 1'b1;
+      append_child = begin_has_parent;
+    end
+  end
+
+  assign begin_started = begin_check & start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      begin_verdict_valid <= 1'b0;
+      begin_verdict_port <= 2'd0;
+      begin_verdict_data <= 16'd0;
+      begin_abort_valid <= 1'b0;
+      begin_abort_task <= 8'd0;
+    end else begin
+      begin_verdict_valid <= begin_check;
+      begin_verdict_port <= begin_port;
+      begin_verdict_data <= {begin_tag, check_status, check_other};
+      begin_abort_valid <= begin_check & abort_child;
+      begin_abort_task <= begin_task;
+    end
+  end
+
+  // table write stage
+  logic        write_epoch;
+  logic [7:0]  write_task;
+  logic [31:0] write_timestamp;
+  logic        write_has_parent;
+  logic [7:0]  write_parent;
+  logic [2:0]  write_slot;
+  logic        write_clk;
+
+  cdu_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(begin_started),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_append <= append_child;
+    write_epoch <= epoch;
+    write_task <= begin_task;
+    write_timestamp <= begin_timestamp;
+    write_has_parent <= begin_has_parent;
+    write_parent <= begin_parent;
+    write_slot <= parent_children[2:0];
+  end
+
+  // child-list write stage
+  logic       merge_load;
+  logic       merge_epoch;
+  logic [7:0] merge_task;
+  logic [7:0] merge_parent;
+  logic [2:0] merge_slot;
+  logic       merge_clk;
+
+  assign merge_load = write_valid & write_append;
+
+  cdu_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .scan_en(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_epoch <= write_epoch;
+    merge_task <= write_task;
+    merge_parent <= write_parent;
+    merge_slot <= write_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      merge_valid <= 1'b0;
+    end else begin
+      write_valid <= begin_started;
+      merge_valid <= merge_load;
+    end
+  end
+
+  // A begin retires once its last macro write is done.
+  assign begin_retire_valid = {merge_valid, write_valid & !write_append};
+  assign begin_retire_epoch = {merge_epoch, write_epoch};
+
+  // log append: take one verdict per cycle, then write the log
+  localparam logic [1:0] OVERFLOW_IDLE = 2'd0;
+  localparam logic [1:0] OVERFLOW_READ = 2'd1;
+  localparam logic [1:0] OVERFLOW_WAIT = 2'd2;
+  localparam logic [1:0] OVERFLOW_SEND = 2'd3;
+
+  logic [1:0] overflow_state;
+
+  logic [1:0]  append_priority;
+  logic [1:0]  append_choice;
+  logic        append_load;
+  logic        append_valid;
+  logic        append_go;
+  logic [7:0]  append_task;
+  logic [34:0] append_line;
+  logic [1:0]  append_bank;
+  logic        append_epoch;
+  logic [1:0]  append_port;
+  logic [15:0] append_verdict;
+  logic [3:0]  append_count;
+  logic        append_overflow;
+  logic        append_write;
+
+  assign append_go = append_valid && !walker_log_read && !walker_count_read && overflow_state == OVERFLOW_IDLE;
+  assign append_load = head_first != 4'd0 && (!append_valid || append_go);
+
+  always_comb begin
+    append_choice = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (head_first[append_priority + 2'(i)]) begin
+        append_choice = append_priority + 2'(i);
+      end
+    end
+    append_grant = 4'd0;
+    append_grant[append_choice] = append_load;
+  end
+
+  logic append_clk;
+
+  cdu_clock_gate u_append_gate (
+    .clk(clk),
+    .enable(append_load),
+    .scan_en(scan_en),
+    .gated_clk(append_clk)
+  );
+
+  always_ff @(posedge append_clk) begin
+    append_task <= head_task[append_choice];
+    append_line <= head_line[append_choice];
+    append_bank <= append_choice;
+    append_epoch <= head_epoch[append_choice];
+    append_port <= head_port[append_choice];
+    append_verdict <= head_verdict[append_choice];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      append_valid <= 1'b0;
+      append_priority <= 2'd0;
+    end else begin
+      append_valid <= append_load | (append_valid & !append_go);
+      if (append_load) begin
+        append_priority <= append_choice + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    append_hold = 4'd0;
+    append_hold[append_bank] = append_valid;
+  end
+
+  // The walker shares the log count read port and goes first.
+  assign append_count = log_count[walker_count_read ? walker_count_task : append_task];
+  assign walker_log_count = append_count;
+  assign append_overflow = append_count[3];
+  assign append_write = append_go & !append_overflow;
+  assign append_retire_valid = append_write;
+  assign append_retire_epoch = append_epoch;
+
+  // A ninth line overrides the bank's status.
+  assign append_verdict_valid = append_go;
+  assign append_verdict_port = append_port;
+
+  always_comb begin
+    if (append_overflow) begin
+      append_verdict_data = {append_verdict[15:12], STATUS_LOG_OVERFLOW, append_task};
+    end else begin
+      append_verdict_data = append_verdict;
+    end
+  end
+
+  // overflow: read the timestamp, then send the rollback probe
+  logic overflow_start;
+  logic overflow_table_read;
+  logic overflow_epoch;
+  logic overflow_clk;
+
+  assign overflow_start = append_go & append_overflow;
+  assign overflow_table_read = overflow_state == OVERFLOW_READ && !write_valid;
+
+  cdu_clock_gate u_overflow_gate (
+    .clk(clk),
+    .enable(overflow_start),
+    .scan_en(scan_en),
+    .gated_clk(overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk) begin
+    overflow_probe_bank <= append_bank;
+    overflow_probe_task <= append_task;
+    overflow_probe_line <= append_line;
+    overflow_epoch <= append_epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_state <= OVERFLOW_IDLE;
+      overflow_mark_valid <= 1'b0;
+      overflow_mark_task <= 8'd0;
+      overflow_probe_timestamp <= 32'd0;
+    end else begin
+      overflow_mark_valid <= overflow_start;
+      overflow_mark_task <= append_task;
+      case (overflow_state)
+        OVERFLOW_IDLE: begin
+          if (overflow_start) begin
+            overflow_state <= OVERFLOW_READ;
+          end
+        end
+        OVERFLOW_READ: begin
+          if (overflow_table_read) begin
+            overflow_state <= OVERFLOW_WAIT;
+          end
+        end
+        OVERFLOW_WAIT: begin
+          overflow_probe_timestamp <= table_read_data[31:0];
+          overflow_state <= OVERFLOW_SEND;
+        end
+        default: begin
+          if (overflow_probe_grant) begin
+            overflow_state <= OVERFLOW_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign overflow_probe_request = overflow_state == OVERFLOW_SEND;
+  assign overflow_retire_valid = overflow_probe_request & overflow_probe_grant;
+  assign overflow_retire_epoch = overflow_epoch;
+
+  // state, log count and child count per task
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 256; t++) begin
+      if (reset) begin
+        task_state[t] <= STATE_FREE;
+        log_count[t] <= 4'd0;
+        child_count[t] <= 4'd0;
+      end else begin
+        if (begin_started && begin_task == 8'(t)) begin
+          task_state[t] <= STATE_RUNNING;
+          log_count[t] <= 4'd0;
+          child_count[t] <= 4'd0;
+        end else begin
+          if (walker_task == 8'(t)) begin
+            if (walker_abort_start) begin
+              task_state[t] <= STATE_ABORTING;
+            end else if (walker_commit_start) begin
+              task_state[t] <= STATE_COMMITTING;
+            end else if (walker_free) begin
+              task_state[t] <= STATE_FREE;
+            end
+          end
+          // Each count increments itself and stops at eight, so the shared
+          // count read stays off the path into the 256 entries.
+          if (append_go && append_task == 8'(t) && log_count[t] != 4'd8) begin
+            log_count[t] <= log_count[t] + 4'd1;
+          end
+          if (begin_started && append_child && begin_parent == 8'(t)) begin
+            child_count[t] <= child_count[t] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live_count <= 9'd0;
+    end else begin
+      live_count <= live_count + {8'd0, begin_started} - {8'd0, walker_free};
+    end
+  end
+
+  // task table macro: timestamp in 31:0, parent in 39:32, parent valid in 40
+  logic        table_enable;
+  logic        table_write;
+  logic [7:0]  table_address;
+  logic [63:0] table_write_data;
+
+  assign walker_table_grant = walker_table_read && !write_valid && !overflow_table_read;
+  assign table_write = write_valid;
+  assign table_enable = table_write | overflow_table_read | walker_table_grant;
+  assign table_write_data = {23'd0, write_has_parent, write_parent, write_timestamp};
+
+  always_comb begin
+    if (table_write) begin
+      table_address = write_task;
+    end else if (overflow_table_read) begin
+      table_address = overflow_probe_task;
+    end else begin
+      table_address = walker_read_task;
+    end
+  end
+
+  // bits 63:41 are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] table_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  cdu_sram_256x64 u_table (
+    .clk(clk),
+    .chip_enable(table_enable),
+    .write_enable(table_write),
+    .address(table_address),
+    .write_data(table_write_data),
+    .read_data(table_word)
+  );
+
+  assign table_read_data = table_word[40:0];
+
+  // child list macro: eight 8-bit slots per parent
+  logic        child_enable;
+  logic        child_write;
+  logic [7:0]  child_address;
+  logic [63:0] child_write_data;
+
+  assign walker_child_grant = walker_child_read && !merge_load && !merge_valid;
+  assign child_write = merge_valid;
+  assign child_enable = merge_load | merge_valid | walker_child_grant;
+
+  always_comb begin
+    if (merge_valid) begin
+      child_address = merge_parent;
+    end else if (merge_load) begin
+      child_address = write_parent;
+    end else begin
+      child_address = walker_read_task;
+    end
+  end
+
+  always_comb begin
+    child_write_data = child_read_data;
+    child_write_data[8 * merge_slot +: 8] = merge_task;
+  end
+
+  cdu_sram_256x64 u_child (
+    .clk(clk),
+    .chip_enable(child_enable),
+    .write_enable(child_write),
+    .address(child_address),
+    .write_data(child_write_data),
+    .read_data(child_read_data)
+  );
+
+  // access log macro: entry task * 8 + i holds the bank and line bits 36:2
+  logic        log_enable;
+  logic        log_write;
+  logic [10:0] log_address;
+  logic [38:0] log_write_data;
+
+  assign log_write = append_write;
+  assign log_enable = append_write | walker_log_read;
+  assign log_address = walker_log_read ? walker_log_address : {append_task, append_count[2:0]};
+  assign log_write_data = {2'b00, append_bank, append_line};
+
+  // bits 38:37 are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0] log_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  cdu_sram_2048x39 u_log (
+    .clk(clk),
+    .chip_enable(log_enable),
+    .write_enable(log_write),
+    .address(log_address),
+    .write_data(log_write_data),
+    .read_data(log_word)
+  );
+
+  assign log_read_data = log_word[36:0];
+
+endmodule
