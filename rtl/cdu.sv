@@ -36,7 +36,7 @@ module cdu (
 );
 
   // Same value as the default of cdu_bank, which is never overridden.
-  localparam int REQ_QUEUE_DEPTH = 4;
+  localparam int REQ_QUEUE_DEPTH = 8;
   localparam int PORT_QUEUE_DEPTH = 8;
   localparam int VERDICT_DEPTH = 4;
 

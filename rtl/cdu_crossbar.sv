@@ -8,7 +8,7 @@
 module cdu_crossbar
   import cdu_pkg::*;
 #(
-  parameter int REQ_QUEUE_DEPTH = 4,
+  parameter int REQ_QUEUE_DEPTH = 8,
   parameter int VERDICT_DEPTH = 4
 ) (
   input  logic              clk,
