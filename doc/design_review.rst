@@ -95,8 +95,9 @@ placed-design check in CI.
        cycle instead of two.
      - serious
      - The peak of two lookups per cycle is stated for lines spread evenly,
-       no walk running and at most one first touch per cycle. An append queue
-       stops the ports when it is full. The rate with commits running is
+       no walk running and at most one first touch per cycle. First touches
+       wait for the log port in a verdict queue per bank, which stops the
+       bank's traffic when it is full. The rate with commits running is
        reported as a second figure.
      - ``review`` case ``r7``, run ``workload``
        (``lookups_per_1000_cycles`` against its goal,
@@ -120,7 +121,8 @@ placed-design check in CI.
      - serious
      - Each port has a verdict queue that takes four verdicts a cycle and is
        bypassed when empty. A port accepts a request only while its verdict
-       has a reserved place. First touches enter an append queue.
+       has a reserved place. First touches wait in a verdict queue per bank
+       for the log port.
      - ``review`` case ``r9``
    * - R10
      - The record SRAM (16.72 x 84 um) and the tag SRAM (8.93 x 42 um) have

@@ -93,8 +93,8 @@ order along its pipeline, and the top's units sit around the crossbar.
        cycle, and the return of bank verdicts to their ports
    * - ``cdu_task_table``
      - top
-     - Begins, task state, log count and child count in flip-flops, the log
-       append queue, log overflow, the child list and the drain counters
+     - Begins, task state, log count and child count in flip-flops, log
+       appends, log overflow, the child list and the drain counters
    * - ``cdu_abort_walker``
      - top
      - Pending set, one walk at a time for aborts and commits, probes and
@@ -344,37 +344,27 @@ accepts it at the port.
    * - 6 or 7
      - ``cdu_port``
      - Verdict valid at the port
+   * - 7 or 8
+     - ``cdu_port``
+     - Verdict of a first touch valid at the port
+
+A first touch takes one edge more, because the top registers the log count
+of the task before it decides between a grant and a log overflow. The
+latency run of the testbench measures 8 edges. Begins take 3 edges and
+requests refused at the port take 1, since they never enter a bank.
 
 The interface specification (section Verdict) bounds the latency at 12 edges
-for a request whose bank has nothing else queued or in progress. The table
-gives 7 at most, but two more terms count against the bound. The banks run in
-lockstep, so verdicts of one port from several banks can land on the same
-edge, and the port sends out one per cycle. Because a port accepts a request
-only while its verdict has a reserved place in the verdict queue, a queue of
-four places holds at most three verdicts ahead of any other. The remaining two
-edges are kept as spare registers, one each way across the partition boundary,
-for the long wires to the two northern partitions (see Floorplan).
+for a request whose bank has nothing else queued or in progress and whose
+port has no verdict waiting. That leaves 4 spare edges over the measured 8,
+which the flow may spend on registers across the long wires to the two
+northern partitions (see Floorplan) without touching the interface.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Edges
-   * - Path through an idle bank, worst read phase
-     - 7
-   * - Wait behind verdicts of the same port, four-place verdict queue
-     - 3
-   * - Spare register toward the banks
-     - 1
-   * - Spare register back from the banks
-     - 1
-   * - Total
-     - 12
-
-Each added place in the verdict queue costs one edge, so with eight places
-and no spare register the bound would be exceeded by two edges. Begins and
-requests refused at the port never enter a bank and pass the same verdict
-queue, so they meet the same bound.
+The banks run in lockstep, so verdicts of one port from several banks can
+land on the same edge, and the port sends out one per cycle. Each port's
+verdict queue has eight places, and a port accepts a request only while its
+verdict has a reserved place. A request can therefore find up to seven
+verdicts ahead of it, and each adds one edge. The interface states this term
+separately, because it depends on the core's own traffic and not on the CDU.
 
 Each lookup or probe ahead of a request in its bank adds at most two edges.
 For example, when all four ports send to bank 0 on one edge, the last of them
@@ -414,16 +404,19 @@ Take tasks that read and then write each of their lines, and commit. Then f is
 1/2. With no walk running the log takes one append per cycle at r = 2, so the
 peak holds. With commits running the log limits r to 1/(2 f) = 1 lookup per
 cycle, and the banks would allow 2/(1 + f) = 1.33, so the rate falls to about
-1,000 per 1,000 cycles. The log append queue stops the ports when it fills. The
+1,000 per 1,000 cycles. First touches wait for the log port in a four-place verdict queue per bank
+at the top, and a lookup goes to a bank only while its verdict has a place
+there, so a full queue stops that bank's traffic and then the ports. The
 workload run reports the rate with commits running as a second, recorded
 figure.
 
-The verdict queues also bound the rate. Four ports with four places each keep
-at most 16 requests in flight, so by Little's law two lookups per cycle need a
-mean latency of at most 8 edges. The uncontended path takes 6 or 7, which
-leaves about one edge for queueing in the banks. The workload run shows whether
-that is enough. If it is not, the verdict queue must grow, and the latency
-budget above gives up a spare register for each added place.
+The verdict queues also bound the rate. Four ports with eight places each
+keep at most 32 requests in flight, so by Little's law two lookups per cycle
+need a mean latency of at most 16 edges. The uncontended path takes 6 to 8,
+which leaves room for queueing in the banks. Each bank also keeps a verdict
+queue of four places at the top, and a lookup is sent to a bank only while
+its verdict has a place there. The workload run measures 2,000 lookups per
+1,000 cycles, so neither bound binds at the peak.
 
 Memories
 --------
