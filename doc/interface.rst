@@ -317,7 +317,8 @@ follows, in this order.
    recorded there and the request is granted. If there is none, and the
    latest entry on the line is later than t, that entry's task is aborted and
    the request is refused for capacity. Otherwise the request is refused for
-   capacity.
+   capacity. Where several entries share the latest timestamp, which of them
+   is aborted is free.
 4. New line. If the line is not in its set and a way is empty, the line takes
    it and the request is granted. If both ways hold lines, a way whose every
    entry is later than t is chosen (way 0 before way 1), all its tasks are
@@ -341,11 +342,12 @@ Begins
 A begin with an ID that is free starts a task with the given timestamp. A
 begin with a parent appends the task to the parent's child list. A parent can
 create at most eight children in its life. A begin is refused with error when
-the ID is not free or the named parent is free or committing, with child list
-full when the parent has eight children already, and with aborting when the
-parent is being aborted. In the last case the task is started and aborted at
-once, and its abort report follows. A begin whose parent is waiting to be
-aborted is granted, and the parent's abort will abort the child.
+the ID is not free or the named parent is free or committing, then with
+aborting when the parent is being aborted, and then with child list full when
+the parent has eight children already. The first check that fails decides.
+With aborting the task is started and aborted at once, and its abort report
+follows. A begin whose parent is waiting to be aborted is
+granted, and the parent's abort will abort the child.
 
 A read or write for a task whose begin has no verdict yet is refused with
 error or handled as the task's own, in a free order. The task unit avoids it.
@@ -510,13 +512,17 @@ must run while it is asserted.
      - 8 ``reg_clk`` cycles
      - The ``reg_clk`` side of the register port
 
-While ``rst_n`` is asserted, and until the banks have cleared their memories
-after it, ``core_req_ready`` and ``task_commit_ready`` are 0 and
-``core_verdict_valid`` and ``task_report_valid`` are 0. Clearing takes 260
+From the fourth ``clk`` edge after ``rst_n`` falls, while it stays low, and
+until the banks have cleared their memories after it, ``core_req_ready`` and
+``task_commit_ready`` are 0 and ``core_verdict_valid`` and
+``task_report_valid`` are 0. The first three edges are the synchronizer and
+the reset's distribution register. All four request ports and the commit
+port become ready on the same edge. Clearing takes 260
 ``clk`` cycles at most. Requests and commits accepted before the reset are
 lost, and so are their verdicts and reports.
 
-While ``reg_rst_n`` is asserted ``reg_ack`` is 0. The master must lower
+From the third ``reg_clk`` edge after ``reg_rst_n`` falls, and while it
+stays low, ``reg_ack`` is 0. The master must lower
 ``reg_req`` while it is reset, and may start an access in the first
 ``reg_clk`` cycle after ``reg_rst_n`` rises. A write interrupted by
 ``reg_rst_n`` may or may not have taken effect.
