@@ -478,6 +478,7 @@ module cdu (
   logic        overflow_retire_epoch;
   logic        walker_abort_start;
   logic        walker_commit_start;
+  logic        walker_count_soon;
   logic        walker_count_read;
   logic [7:0]  walker_count_task;
   logic [3:0]  walker_log_count;
@@ -542,6 +543,7 @@ module cdu (
     .walker_abort_start(walker_abort_start),
     .walker_commit_start(walker_commit_start),
     .walker_free(walker_free),
+    .walker_count_soon(walker_count_soon),
     .walker_count_read(walker_count_read),
     .walker_count_task(walker_count_task),
     .walker_log_count(walker_log_count),
@@ -597,6 +599,7 @@ module cdu (
     .walker_abort_start(walker_abort_start),
     .walker_commit_start(walker_commit_start),
     .walker_free(walker_free),
+    .walker_count_soon(walker_count_soon),
     .walker_count_read(walker_count_read),
     .walker_count_task(walker_count_task),
     .walker_log_count(walker_log_count),

@@ -18,6 +18,7 @@ module cdu_abort_walker (
   output logic              walker_abort_start,
   output logic              walker_commit_start,
   output logic              walker_free,
+  output logic              walker_count_soon,
   output logic              walker_count_read,
   output logic [7:0]        walker_count_task,
   input  logic [3:0]        walker_log_count,
@@ -465,9 +466,13 @@ module cdu_abort_walker (
   end
 
   // macro and count reads
+  assign walker_count_soon = walk_state == WALK_DRAIN && drained;
   assign walker_count_read = walk_state == WALK_COUNT;
   assign walker_count_task = walk_task;
-  assign walker_log_read = walk_state == WALK_LOG_READ && index != log_total;
+  // The log is read in every cycle of this state, even the last one that
+  // uses no entry, because the log append waits on this signal and the index
+  // compare is too late for it.
+  assign walker_log_read = walk_state == WALK_LOG_READ;
   assign walker_log_address = {walk_task, index[2:0]};
   assign walker_table_read = walk_state == WALK_TIME_READ || (walk_state == WALK_PARENT_READ && index != child_total);
   assign walker_read_task = walk_state == WALK_PARENT_READ ? child_word[8 * index[2:0] +: 8] : walk_task;

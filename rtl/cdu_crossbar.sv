@@ -307,7 +307,7 @@ module cdu_crossbar
   // verdict queue per bank, written straight from the bank outputs
   for (genvar b = 0; b < 4; b++) begin : g_verdict
     logic [VERDICT_DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
-    logic [POINTER_WIDTH-1:0]                        read_pointer;
+    logic [VERDICT_DEPTH-1:0]                        read_select;
     logic [POINTER_WIDTH-1:0]                        write_pointer;
     logic [COUNT_WIDTH-1:0]                          count;
     logic [ENTRY_WIDTH-1:0]                    incoming;
@@ -368,7 +368,17 @@ module cdu_crossbar
       assign entry[i] = value;
     end
 
-    assign head = entry[read_pointer];
+    // The read pointer is one-hot, so the head is one AND-OR level behind
+    // flops of small fan-out.
+    always_comb begin
+      head = '0;
+      for (int i = 0; i < VERDICT_DEPTH; i++) begin
+        if (read_select[i]) begin
+          head = head | entry[i];
+        end
+      end
+    end
+
     assign head_valid = count != '0;
     assign head_first[b] = head_valid & head[44];
     assign head_task[b] = head[43:36];
@@ -388,11 +398,13 @@ module cdu_crossbar
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        read_pointer <= '0;
+        read_select <= VERDICT_DEPTH'(1);
         write_pointer <= '0;
         count <= '0;
       end else begin
-        read_pointer <= read_pointer + POINTER_WIDTH'(verdict_pop[b]);
+        if (verdict_pop[b]) begin
+          read_select <= {read_select[VERDICT_DEPTH-2:0], read_select[VERDICT_DEPTH-1]};
+        end
         write_pointer <= write_pointer + POINTER_WIDTH'(bank_verdict_valid[b]);
         count <= count + COUNT_WIDTH'(bank_verdict_valid[b]) - COUNT_WIDTH'(verdict_pop[b]);
       end

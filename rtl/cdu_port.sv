@@ -242,7 +242,10 @@ module cdu_port
         end
       end
     end
-    input_total = input_rank[INPUTS-1] + {2'b00, input_valid[INPUTS-1]};
+    input_total = 3'd0;
+    for (int k = 0; k < INPUTS; k++) begin
+      input_total = input_total + {2'b00, input_valid[k]};
+    end
   end
 
   // verdict store
@@ -259,13 +262,10 @@ module cdu_port
 
   always_comb begin
     output_valid_next = from_store | (input_valid != '0);
-    output_data_next = store[read_pointer];
-    if (!from_store) begin
-      output_data_next = 16'd0;
-      for (int k = 0; k < INPUTS; k++) begin
-        if (input_valid[k] && input_rank[k] == 3'd0) begin
-          output_data_next = input_data[k];
-        end
+    output_data_next = from_store ? store[read_pointer] : 16'd0;
+    for (int k = 0; k < INPUTS; k++) begin
+      if (!from_store && input_valid[k] && input_rank[k] == 3'd0) begin
+        output_data_next = input_data[k];
       end
     end
   end
@@ -276,19 +276,21 @@ module cdu_port
   logic [QUEUE_DEPTH-1:0]       store_load;
   logic [QUEUE_DEPTH-1:0][15:0] store_next;
 
+  // Each slot takes the arrival whose rank equals its distance from the write
+  // pointer, one more when the first arrival bypasses. That target comes from
+  // flops, so the late valids only pass a compare and one select.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      store_load[i] = 1'b0;
-      store_next[i] = input_data[0];
-    end
-    for (int k = 0; k < INPUTS; k++) begin
-      logic [2:0]               offset;
-      logic [POINTER_WIDTH-1:0] slot;
-      offset = from_store ? input_rank[k] : input_rank[k] - 3'd1;
-      slot = write_pointer + POINTER_WIDTH'(offset);
-      if (input_valid[k] && (from_store || input_rank[k] != 3'd0)) begin
-        store_load[slot] = 1'b1;
-        store_next[slot] = input_data[k];
+      logic [POINTER_WIDTH-1:0] distance;
+      logic [COUNT_WIDTH-1:0]   target;
+      distance = POINTER_WIDTH'(i) - write_pointer;
+      target = COUNT_WIDTH'(distance) + COUNT_WIDTH'(!from_store);
+      store_load[i] = target < COUNT_WIDTH'(input_total);
+      store_next[i] = 16'd0;
+      for (int k = 0; k < INPUTS; k++) begin
+        if (input_valid[k] && COUNT_WIDTH'(input_rank[k]) == target) begin
+          store_next[i] = store_next[i] | input_data[k];
+        end
       end
     end
   end

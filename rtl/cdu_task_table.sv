@@ -65,6 +65,7 @@ module cdu_task_table (
   input  logic              walker_abort_start,
   input  logic              walker_commit_start,
   input  logic              walker_free,
+  input  logic              walker_count_soon,
   input  logic              walker_count_read,
   input  logic [7:0]        walker_count_task,
   output logic [3:0]        walker_log_count,
@@ -185,10 +186,22 @@ module cdu_task_table (
 
   assign task_state_now = task_state[begin_task];
   assign parent_state = task_state[begin_parent];
-  // The walker shares the count read ports and goes first.
+  // The child count is read at an address of its own that follows the begin
+  // register. The walker's task is loaded there one cycle ahead of its count
+  // read, which stops the begin check, so no select sits in front of the
+  // 256-way read.
   logic [7:0] child_count_task;
 
-  assign child_count_task = walker_count_read ? walker_count_task : begin_parent;
+  always_ff @(posedge clk) begin
+    if (walker_count_soon) begin
+      child_count_task <= walker_count_task;
+    end else if (begin_load) begin
+      child_count_task <= chosen_parent[7:0];
+    end else begin
+      child_count_task <= begin_parent;
+    end
+  end
+
   assign parent_children = child_count[child_count_task];
   assign walker_child_count = parent_children;
 
@@ -321,18 +334,30 @@ module cdu_task_table (
   logic        append_overflow;
   logic        append_write;
 
-  assign append_go = append_valid && !walker_log_read && !walker_count_read && overflow_state == OVERFLOW_IDLE;
-  assign append_load = head_first != 4'd0 && (!append_valid || append_go);
+  // The walker's count read shares the read of a verdict being taken, not the
+  // append itself, because the walked task has no verdict left to append.
+  assign append_go = append_valid && !walker_log_read && overflow_state == OVERFLOW_IDLE;
+  assign append_load = head_first != 4'd0 && (!append_valid || append_go) && !walker_count_read;
+
+  // The choice is one-hot and the round-robin order only masks it, so the
+  // late head flags pass one gate before they select the heads.
+  logic [3:0] append_select;
 
   always_comb begin
-    append_choice = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (head_first[append_priority + 2'(i)]) begin
-        append_choice = append_priority + 2'(i);
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] place;
+      place = 2'(b) - append_priority;
+      append_select[b] = head_first[b];
+      for (int c = 0; c < 4; c++) begin
+        logic [1:0] other;
+        other = 2'(c) - append_priority;
+        if (other < place) begin
+          append_select[b] = append_select[b] & !head_first[c];
+        end
       end
     end
-    append_grant = 4'd0;
-    append_grant[append_choice] = append_load;
+    append_choice = {append_select[3] | append_select[2], append_select[3] | append_select[1]};
+    append_grant = append_select & {4{append_load}};
   end
 
   logic append_clk;
@@ -344,13 +369,54 @@ module cdu_task_table (
     .gated_clk(append_clk)
   );
 
+  // The log count of the task is read as the verdict is taken, so the
+  // overflow decision comes from a flop. An append of the same task that goes
+  // on this edge is counted in, and nothing else can change a count while
+  // the task has a verdict here.
+  logic [7:0]  chosen_task;
+  logic [34:0] chosen_line;
+  logic        chosen_epoch;
+  logic [1:0]  chosen_port;
+  logic [15:0] chosen_verdict;
+  logic [3:0]  chosen_count;
+  logic [3:0]  count_read;
+
+  always_comb begin
+    chosen_task = 8'd0;
+    chosen_line = 35'd0;
+    chosen_epoch = 1'b0;
+    chosen_port = 2'd0;
+    chosen_verdict = 16'd0;
+    for (int b = 0; b < 4; b++) begin
+      if (append_select[b]) begin
+        chosen_task = chosen_task | head_task[b];
+        chosen_line = chosen_line | head_line[b];
+        chosen_epoch = chosen_epoch | head_epoch[b];
+        chosen_port = chosen_port | head_port[b];
+        chosen_verdict = chosen_verdict | head_verdict[b];
+      end
+    end
+  end
+
+  assign count_read = log_count[walker_count_read ? walker_count_task : chosen_task];
+  assign walker_log_count = count_read;
+
+  always_comb begin
+    if (append_valid && append_task == chosen_task) begin
+      chosen_count = append_overflow ? append_count : append_count + 4'd1;
+    end else begin
+      chosen_count = count_read;
+    end
+  end
+
   always_ff @(posedge append_clk) begin
-    append_task <= head_task[append_choice];
-    append_line <= head_line[append_choice];
+    append_task <= chosen_task;
+    append_count <= chosen_count;
+    append_line <= chosen_line;
     append_bank <= append_choice;
-    append_epoch <= head_epoch[append_choice];
-    append_port <= head_port[append_choice];
-    append_verdict <= head_verdict[append_choice];
+    append_epoch <= chosen_epoch;
+    append_port <= chosen_port;
+    append_verdict <= chosen_verdict;
   end
 
   always_ff @(posedge clk) begin
@@ -370,9 +436,6 @@ module cdu_task_table (
     append_hold[append_bank] = append_valid;
   end
 
-  // The walker shares the log count read port and goes first.
-  assign append_count = log_count[walker_count_read ? walker_count_task : append_task];
-  assign walker_log_count = append_count;
   assign append_overflow = append_count[3];
   assign append_write = append_go & !append_overflow;
   assign append_retire_valid = append_write;
@@ -450,6 +513,14 @@ module cdu_task_table (
   assign overflow_retire_valid = overflow_probe_request & overflow_probe_grant;
   assign overflow_retire_epoch = overflow_epoch;
 
+  // Both counts are incremented once, outside the entries, from the value
+  // already read for the append or the begin check.
+  logic [3:0] log_count_next;
+  logic [3:0] child_count_next;
+
+  assign log_count_next = append_count + 4'd1;
+  assign child_count_next = parent_children + 4'd1;
+
   // state, log count and child count per task
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
@@ -472,13 +543,11 @@ module cdu_task_table (
               task_state[t] <= STATE_FREE;
             end
           end
-          // Each count increments itself and stops at eight, so the shared
-          // count read stays off the path into the 256 entries.
-          if (append_go && append_task == 8'(t) && log_count[t] != 4'd8) begin
-            log_count[t] <= log_count[t] + 4'd1;
+          if (append_write && append_task == 8'(t)) begin
+            log_count[t] <= log_count_next;
           end
           if (begin_started && append_child && begin_parent == 8'(t)) begin
-            child_count[t] <= child_count[t] + 4'd1;
+            child_count[t] <= child_count_next;
           end
         end
       end
