@@ -24,8 +24,8 @@ sdc = ["flow/cdu_bank/shift.sdc"]
 # Port budgets of the partition, derived from the top's floorplan in the functional constraints.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,0 +1,57 @@
+# cdu top level settings
+set design_top cdu
+set clock_period_ps 1250
+
+# partition views
+set bank_views build/cdu_bank/views
+set extra_lefs [list $bank_views/cdu_bank.lef]
+set extra_libs(ss) [list $bank_views/cdu_bank_ss.lib]
+set extra_libs(tt) [list $bank_views/cdu_bank_tt.lib]
+set extra_libs(ff) [list $bank_views/cdu_bank_ff.lib]
+
+# synthesis: the core clock's units in LVT, the register port in RVT
+set synth_blackboxes {cdu_bank}
+set blackbox_parameters {REQ_QUEUE_DEPTH}
+set lvt_modules {cdu_port cdu_crossbar cdu_task_table cdu_abort_walker}
+
+# floorplan
+set die_margin 1.08
+set channel 12.0
+set south_band 30.0
+set west_column 105.0
+set walker_column 36.0
+set north_gap 2.0
+set macro_halo 2.0
+set tap_distance 25
+
+# scan
+set sync_first_stage {first_stage}
+
+# placement
+set top_signal_layer M7
+set place_density 0.60
+set max_utilization 70
+set refine_pins 1
+# Long RTL paths are reported, not repaired, at this stage: the repair works on the worst few.
+set setup_repair {-repair_tns 0 -max_passes 100}
+
+# floorplan targets held by scripts/check_floorplan.py
+set check_utilization_min 45
+set check_utilization_max 80
+set check_die {385 255}
+set check_macros {
+    u_bank0 R0 106 250
+    u_bank1 R0 250 385
+    u_bank2 R0 106 250
+    u_bank3 R0 250 385
+    *u_log* east 0 30
+    *u_table* west 30 105
+    *u_child* west 30 105
+}
+set check_partition cdu_bank
+set check_channel_max $channel
+set check_pin_sides {task_* north reg_* east * south}
+set check_top_layer M7
+
+# asynchronous inputs and their domains, for scripts/check_flow.py
+set async_inputs {rst_n clk reg_rst_n reg_clk}

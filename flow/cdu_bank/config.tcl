@@ -1,0 +1,47 @@
+# cdu_bank partition settings
+set design_top cdu_bank
+set clock_period_ps 1250
+set extra_lefs {}
+set extra_libs(ss) {}
+set extra_libs(tt) {}
+set extra_libs(ff) {}
+
+# synthesis: the lookup loop is mapped in LVT, the rest in RVT
+set synth_blackboxes {}
+set blackbox_parameters {}
+set lvt_modules {cdu_bank_lookup}
+
+# floorplan
+set target_utilization 0.50
+set logic_column 36.0
+set min_core_height 104.0
+set die_margin 0.54
+set macro_halo 2.0
+set tap_distance 25
+set pin_span 64.0
+set m6_first_band 2.0
+
+# scan
+set sync_first_stage {first_stage}
+
+# placement
+set top_signal_layer M6
+set place_density 0.65
+set max_utilization 70
+set refine_pins 1
+set setup_repair {-repair_tns 100}
+
+# floorplan targets held by scripts/check_floorplan.py
+set check_utilization_min 35
+set check_utilization_max 60
+set check_die {124.4 105.3}
+set check_macros {
+    *u_record0* east 0 20
+    *u_tag0* west 50 62.3
+    *u_tag1* east 62.1 75
+    *u_record1* west 104 125
+}
+set check_pin_sides {* south}
+set check_pin_span $pin_span
+set check_top_layer M6
+set check_m6_free 0.3333
