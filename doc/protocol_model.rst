@@ -299,7 +299,9 @@ million states without an error and was stopped at the 300 s limit. The same rac
 timestamp than its child, because the specification does not say that a
 child's timestamp is not earlier than its parent's. The specification now
 closes it with the parent rule, but the models need a third live task for that
-sequence, so it is not checked. The bench does not replay this trace yet.
+sequence, so it is not checked. The bench's case m3 replays the legal variant,
+in which the reused ID begins later than the committed task, and checks that
+its rollbacks spare the committed task's writer.
 
 Decisions
 ---------

@@ -9,7 +9,7 @@ Each vector line is one command of the bench, with numbers in hexadecimal:
   sync
   report KIND TASK
   wait
-  commit TASK
+  commit TASK [START]
   hold 1|0
   reg WRITE ADDRESS DATA RDATA ERROR RDATA_MASK
   counters
@@ -19,20 +19,23 @@ it has seen at the ports since the last reset.
 
 A req is queued on its port and presented from START cycles after the next
 sync (START 1xx: in the cycle after the report of task xx). sync presents the
-queued requests and waits for all verdicts. ALT_STATUS f means no alternative.
+queued requests and waits for all verdicts. A commit with START 1xx is
+offered from the cycle after the report of task xx, and belongs before
+the sync that leads to that report. ALT_STATUS f means no alternative.
 wait waits for the reports listed since the last wait and then checks that no
 other report follows. hold 1 holds task_report_ready at 0.
 """
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cdu_model import (  # noqa: E402
-    ABORTING, BEGIN, CAPACITY, CduModel, GRANTED, GRANTED_ABORTED, HASH_CTRL, LOG_OVERFLOW,
-    NSREAD, NSWRITE, READ, STATUS, ABORT_COUNT, COMMIT_COUNT, CONFLICT_COUNT, WRITE, bank_of,
+    ABORTING, BEGIN, CAPACITY, CduModel, FREE, GRANTED, GRANTED_ABORTED, HASH_CTRL, LOG_OVERFLOW,
+    NSREAD, NSWRITE, READ, RUNNING, STATUS, ABORT_COUNT, COMMIT_COUNT, CONFLICT_COUNT, WRITE, bank_of,
 )
 
 NO_ALTERNATIVE = 0xF
@@ -96,9 +99,9 @@ class Vectors:
     def write(self, task, timestamp, line, port=None):
         return self.step(task % 4 if port is None else port, WRITE, task, timestamp, line)
 
-    def commit(self, task):
+    def commit(self, task, start=None):
         self.model.commit(task)
-        self.lines.append(f"commit {task:x}")
+        self.lines.append(f"commit {task:x}" if start is None else f"commit {task:x} {start:x}")
 
     def hold(self, held):
         self.model.hold_reports(held)
@@ -654,6 +657,72 @@ def aborts(v):
     v.end()
 
 
+def contention(v):
+    # A walk with a child, an overflow and begins under another parent, with
+    # the overflow and begins moved through the walk so that the walker loses
+    # the task table, the child lists and the probe path in turn.
+    for start in range(0, 40, 4):
+        v.case(f"walk_contention_start{start}")
+        v.begin(1, 20)
+        v.begin(0x11, 21, parent=1)
+        v.begin(2, 30)
+        v.begin(5, 1)
+        v.begin(6, 40)
+        walked = log_lines(8, 0x70)
+        for target in walked:
+            v.read(1, 20, target)
+        for target in log_lines(8, 0x74):
+            v.read(2, 30, target)
+        v.read(0x11, 21, line(1, 0x78))
+        v.req(1, WRITE, 5, 1, walked[0])
+        v.req(2, READ, 2, 30, line(2, 0x78), start=start)
+        for offset, child in enumerate(range(0x20, 0x24)):
+            v.req(0 if child % 2 else 3, BEGIN, child, 50, 0x106, start=start + 2 * offset + 1)
+        v.sync()
+        v.wait()
+        v.commit(5)
+        v.wait()
+        v.end()
+
+
+def victims(v):
+    # The verdict names the lowest victim whichever slot holds it; the
+    # partition's own mutants sit in bank 0 alone, so these lines are there.
+    v.case("victim_lowest_in_slot0")
+    for task, timestamp in ((0x14, 20), (0x1C, 30), (3, 5)):
+        v.begin(task, timestamp)
+    v.read(0x14, 20, line(0, 0x90))
+    v.read(0x1C, 30, line(0, 0x90))
+    v.write(3, 5, line(0, 0x90))
+    v.end()
+
+    v.case("victim_lowest_in_slot2")
+    for task, timestamp in ((1, 1), (2, 2), (0x25, 30), (0x2A, 40), (3, 3)):
+        v.begin(task, timestamp)
+    v.read(1, 1, line(0, 0x91))
+    v.read(2, 2, line(0, 0x91))
+    v.read(0x25, 30, line(0, 0x91))
+    v.write(3, 3, line(0, 0x91))
+    v.read(0x2A, 40, line(0, 0x92))
+    v.read(1, 1, line(0, 0x92))
+    v.read(2, 2, line(0, 0x92))
+    v.write(3, 3, line(0, 0x92))
+    v.end()
+
+    v.case("rollback_of_read_spares_bank0")
+    v.begin(1, 10)
+    v.begin(2, 12)
+    v.begin(3, 5)
+    v.read(1, 10, line(0, 0x93))
+    v.read(2, 12, line(0, 0x93))
+    v.read(1, 10, line(0, 0x94))
+    v.write(3, 5, line(0, 0x94))
+    v.commit(3)
+    v.wait()
+    v.commit(2)
+    v.end()
+
+
 # Design review cases
 
 def review(v):
@@ -817,6 +886,76 @@ def review(v):
     v.commit(5)
     v.end()
 
+    # m1: commit of an aborted child waits in the buffer, its ID is reused at once.
+    # The parent's walk aborts task 0 along with its children, so the commit
+    # waits while child 1 is pending, and child 3 keeps the walker busy when
+    # the reused begin of ID 1 arrives. Task 0 is walked ahead of child 1
+    # whether the walker takes pending tasks in order or lowest ID first.
+    v.case("m1")
+    v.begin(4, 1)
+    v.begin(1, 2, parent=4)
+    v.begin(3, 3, parent=4)
+    v.begin(0, 5)
+    written = line(1, 0xEA)
+    v.write(4, 1, written)
+    v.read(0, 5, written)
+    for target in log_lines(7, 0xEC):
+        v.read(0, 5, target)
+    v.read(1, 2, line(2, 0xEA))
+    for target in log_lines(8, 0xE4):
+        v.read(3, 3, target)
+    for target in log_lines(7, 0xE8):
+        v.read(4, 1, target)
+    v.req(0, READ, 4, 1, line(3, 0xEA))
+    v.commit(1, start=AFTER_REPORT | 4)
+    v.req(1, BEGIN, 1, 0x10, 0, start=AFTER_REPORT | 1)
+    v.sync()
+    v.wait()
+    v.read(1, 0x10, line(2, 0xEA))
+    v.write(1, 0x10, written)
+    v.reg_read(STATUS)
+    v.commit(1)
+    v.end()
+
+    # m2: equal-timestamp reader committed only after the writer has finished
+    v.case("m2")
+    v.begin(1, 0)
+    v.begin(0, 0)
+    written = line(0, 0xF4)
+    v.write(1, 0, written)
+    v.read(0, 0, written)
+    for target in log_lines(7, 0xF5):
+        v.write(1, 0, target)
+    v.req(1, READ, 1, 0, line(3, 0xF6))
+    v.sync()
+    v.commit(0)
+    v.wait()
+    v.begin(0, 1)
+    v.read(0, 1, written)
+    v.commit(0)
+    v.end()
+
+    # m3: a later begin after a commit rolls back without aborting the earlier writer
+    v.case("m3")
+    v.begin(1, 0)
+    v.begin(0, 0)
+    written = line(1, 0xF8)
+    v.write(1, 0, written)
+    v.read(0, 0, written)
+    v.commit(0)
+    v.wait()
+    v.begin(0, 1)
+    for target in log_lines(8, 0xF9):
+        v.read(0, 1, target)
+    v.write(0, 1, written)
+    v.begin(2, 2)
+    v.write(2, 2, written)
+    for target in log_lines(8, 0xFC):
+        v.read(2, 2, target)
+    v.reg_read(STATUS)
+    v.commit(1)
+    v.end()
+
     # s1: commits of a writer and of its pending victim
     v.case("s1")
     hold_walker(v, 0x20, 50)
@@ -950,6 +1089,49 @@ def registers(v):
         v.end()
 
 
+# Sequential random cases: one request at a time, so that every verdict and
+# report is exact. Timestamps rise with every begin, so the task unit's rules
+# hold when the earliest live task is the one committed.
+
+def sequential(v):
+    pool = []
+    high = (1 << 35) | (1 << 30)
+    for index, bank in ((0x50, 0), (0x51, 1), (0x52, 0)):
+        pool += [same_set(bank, index, way) | (high if way else 0) for way in range(3)]
+    pool += [line(bank, 0x58 + bank) | high for bank in range(3)]
+    for seed, hash_value, steps, timestamp in ((1, 0, 260, 0x00600000), (2, 0x5, 260, 0x80200001),
+                                               (3, 0x1000, 200, 0x12345000)):
+        chance = random.Random(seed)
+        v.case(f"sequential_seed{seed}")
+        v.reg_write(HASH_CTRL, hash_value)
+        for _ in range(steps):
+            tasks = v.model.tasks
+            running = [task for task in range(12) if tasks[task].state == RUNNING]
+            free = [task for task in range(12) if tasks[task].state == FREE]
+            pick = chance.randrange(100)
+            if free and (pick < 12 or len(running) < 5):
+                task = chance.choice(free)
+                parent = chance.choice(running) if running and chance.randrange(3) == 0 else None
+                v.begin(task, timestamp, parent=parent)
+                timestamp += 1
+            elif pick < 18:
+                earliest = min(running, key=lambda task: tasks[task].timestamp)
+                v.commit(earliest)
+                v.wait()
+            elif pick < 21:
+                task = chance.choice(free) if free and chance.randrange(2) else chance.choice(running)
+                op = chance.choice((5, 6, 7)) if task in running else chance.choice((READ, WRITE, NSREAD))
+                v.step(task % 4, op, task, tasks[task].timestamp or timestamp, chance.choice(pool))
+            else:
+                task = chance.choice(running)
+                op = chance.choice((READ, WRITE))
+                earliest = min(running, key=lambda other: tasks[other].timestamp)
+                if task == earliest and chance.randrange(4) == 0:
+                    op = NSREAD if op == READ else NSWRITE
+                v.step(task % 4, op, task, tasks[task].timestamp, chance.choice(pool))
+        v.end()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -957,9 +1139,10 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     groups = {
         "directed": (conflicts, merges, capacity, nonspec, begins, errors, overflow),
-        "aborts": (aborts,),
+        "aborts": (aborts, contention, victims),
         "review": (review,),
         "registers": (registers,),
+        "sequential": (sequential,),
     }
     for name, builders in groups.items():
         vectors = Vectors(name)

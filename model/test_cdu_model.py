@@ -312,3 +312,49 @@ def test_waiting_victim_named_again(model):
     model.hold_reports(False)
     assert model.take_reports() == [(REPORT_ABORT, 9), (REPORT_ABORT, 1)]
     assert model.request(NSREAD, 6, 2, X) == (GRANTED, 0)
+
+
+# protocol model counterexamples
+
+def test_buffered_commit_of_aborted_child_is_discarded(model):
+    begin_all(model, (4, 1), (0, 5), (9, 0))
+    assert begin(model, 1, 2, parent=4) == (GRANTED, 0)
+    model.request(WRITE, 4, 1, X)
+    model.request(READ, 0, 5, X)
+    model.request(READ, 1, 2, Y)
+    model.hold_reports(True)
+    assert model.request(READ, 9, 0, X) == (GRANTED_ABORTED, 4)
+    assert model.tasks[1].pending
+    model.commit(1)
+    model.hold_reports(False)
+    assert sorted(model.take_reports()) == [(REPORT_ABORT, 0), (REPORT_ABORT, 1), (REPORT_ABORT, 4)]
+    assert begin(model, 1, 16) == (GRANTED, 0)
+    assert model.take_reports() == []
+    assert model.request(READ, 1, 16, Y) == (GRANTED, 0)
+    assert model.reg_read(COMMIT_COUNT) == (0, 0)
+
+
+def test_overflow_rollback_aborts_equal_timestamp_reader(model):
+    begin_all(model, (1, 0), (0, 0))
+    model.request(WRITE, 1, 0, X)
+    assert model.request(READ, 0, 0, X) == (GRANTED, 0)
+    for index in range(7):
+        assert model.request(WRITE, 1, 0, 0x10000 + 4 * (index + 1)) == (GRANTED, 0)
+    assert model.request(READ, 1, 0, Y) == (LOG_OVERFLOW, 1)
+    model.commit(0)
+    assert sorted(model.take_reports()) == [(REPORT_ABORT, 0), (REPORT_ABORT, 1)]
+
+
+def test_later_begin_after_commit_spares_earlier_writer(model):
+    begin_all(model, (1, 0), (0, 0))
+    model.request(WRITE, 1, 0, X)
+    model.request(READ, 0, 0, X)
+    model.commit(0)
+    assert model.take_reports() == [(REPORT_COMMIT, 0)]
+    begin_all(model, (0, 1))
+    for index in range(8):
+        model.request(READ, 0, 1, 0x10000 + 4 * (index + 1))
+    assert model.request(WRITE, 0, 1, X) == (LOG_OVERFLOW, 0)
+    assert model.take_reports() == [(REPORT_ABORT, 0)]
+    assert model.tasks[1].state == "running"
+    assert [entry.task for entry in model.entries_of(X)] == [1]

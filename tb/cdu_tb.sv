@@ -179,7 +179,8 @@ module cdu_tb;
   bit report_event[TASKS];
   logic [36:0] task_lines[TASKS][$];
 
-  // commits and reports
+  // commits and reports; bits 16:8 of a queued commit hold 1 + the task
+  // whose report it waits for, or 0
   int commit_queue[$];
   logic [9:0] received_reports[$];
   logic [9:0] expected_reports[$];
@@ -751,7 +752,8 @@ module cdu_tb;
                                          presented[port].timestamp, presented[port].line};
     end
 
-    task_commit_valid <= commit_queue.size() != 0;
+    task_commit_valid <= commit_queue.size() != 0 && (commit_queue[0] < 'h100 ||
+                                                      report_event[8'((commit_queue[0] >> 8) - 1)]);
     task_commit_id <= commit_queue.size() != 0 ? 8'(commit_queue[0]) : 8'd0;
     task_report_ready <= hold_reports ? 1'b0 : random_report_ready ? ($urandom_range(3) != 0) : 1'b1;
   end
@@ -926,7 +928,7 @@ module cdu_tb;
       fail($sformatf("unexpected report kind %0d task %h", received_reports[i][9:8], received_reports[i][7:0]));
     end
     received_reports.delete();
-    if (!hold_reports && commit_queue.size() != 0) fail($sformatf("commit %h not accepted", commit_queue[0]));
+    if (!hold_reports && commit_queue.size() != 0) fail($sformatf("commit %h not accepted", 8'(commit_queue[0])));
   endtask
 
   // vector replay
@@ -999,7 +1001,12 @@ module cdu_tb;
       end else if (word == "commit") begin
         count = $sscanf(text, "commit %h", field[0]);
         if (count != 1) fail({"unparsed vector line: ", text});
-        commit_queue.push_back(int'(field[0][7:0]));
+        if ($sscanf(text, "commit %h %h", field[0], field[1]) == 2) begin
+          if (field[1] < 64'h100 || field[1] > 64'h1FF) fail({"unparsed vector line: ", text});
+          commit_queue.push_back(int'(field[0][7:0]) | int'(field[1][7:0] + 1) << 8);
+        end else begin
+          commit_queue.push_back(int'(field[0][7:0]));
+        end
         commits_offered[field[0][7:0]]++;
       end else if (word == "hold") begin
         count = $sscanf(text, "hold %h", field[0]);
@@ -1194,6 +1201,68 @@ module cdu_tb;
     for (int id = 0; id < task_count; id++) live += started[id];
     return live;
   endfunction
+
+  // register cases that the vectors cannot express
+
+  // Requests of free tasks are refused at their port and never reach a bank,
+  // yet HASH_CTRL must stay locked while any of them waits for its verdict.
+  task automatic run_hash_in_flight();
+    logic [31:0] rdata;
+    logic error;
+    bit flood;
+    core_reset(RESET_CYCLES);
+    flood = 1'b1;
+    fork
+      while (flood) begin
+        @(posedge clk);
+        for (int port = 0; port < port_count; port++) begin
+          logic [3:0] tag;
+          if (send_queue[port].size() < 2 && take_tag(port, tag)) begin
+            push_request(port, port % 2 ? OP_NSWRITE : OP_READ, tag, 8'(8'h80 + port), 32'd1,
+                         line_at(port, 8'h60, 0));
+            send_queue[port][send_queue[port].size() - 1].exact = 1'b1;
+            send_queue[port][send_queue[port].size() - 1].status = ERROR;
+          end
+        end
+      end
+      begin
+        repeat (20) @(posedge clk);
+        for (int round = 0; round < 4; round++) begin
+          reg_access(1'b1, 4'd0, 32'h1, rdata, error);
+          if (!error) fail("HASH_CTRL write accepted while requests are in flight");
+        end
+        flood = 1'b0;
+      end
+    join
+    wait_requests(STEP_TIMEOUT);
+    reg_check(1'b0, 4'd0, 0, 0, 1'b0, 32'hFFFF_FFFF);
+    reg_check(1'b1, 4'd0, 32'h1, 0, 1'b0, 0);
+    reg_check(1'b0, 4'd0, 0, 32'h1, 1'b0, 32'hFFFF_FFFF);
+    reg_check(1'b1, 4'd0, 32'h0, 0, 1'b0, 0);
+    check_counters();
+  endtask
+
+  // Every ID live at once fills the live-task count of STATUS.
+  task automatic run_all_ids_live();
+    logic [3:0] tag;
+    core_reset(RESET_CYCLES);
+    for (int id = 0; id < task_count; id++) begin
+      void'(take_tag(id % 4, tag));
+      push_request(id % 4, OP_BEGIN, tag, 8'(id), 32'd7, 0);
+      send_queue[id % 4][send_queue[id % 4].size() - 1].exact = 1'b1;
+      send_queue[id % 4][send_queue[id % 4].size() - 1].status = GRANTED;
+      if (id % 4 == 3) wait_requests(STEP_TIMEOUT);
+    end
+    check_counters();
+    reg_check(1'b1, 4'd0, 32'h1, 0, 1'b1, 0);
+    for (int id = 0; id < task_count; id += 85) begin
+      commit_queue.push_back(id);
+      commits_offered[id]++;
+      expected_reports.push_back(report_key(REPORT_COMMIT, 8'(id)));
+    end
+    wait_reports();
+    check_counters();
+  endtask
 
   // resets
 
@@ -1390,7 +1459,14 @@ module cdu_tb;
     reg_rst_n <= 1'b1;
     case_name = test_name;
     case (test_name)
-      "directed", "aborts", "review", "registers": run_vectors(test_name);
+      "directed", "aborts", "review", "sequential": run_vectors(test_name);
+      "registers": begin
+        run_vectors(test_name);
+        case_name = "hash_refused_in_flight";
+        run_hash_in_flight();
+        case_name = "all_ids_live";
+        run_all_ids_live();
+      end
       "latency": run_latency();
       "workload": run_workload();
       "random": run_random();
