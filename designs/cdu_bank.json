@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cdu_tb",
     "files": [
@@ -32,13 +40,47 @@
       "tb/cdu_tb.sv"
     ],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=aborts",
+      "+test=review",
+      "+test=registers",
+      "+test=sequential",
+      "+test=core_resets",
+      "+test=reg_resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "data": [
+      "tests/cases/directed.txt",
+      "tests/cases/aborts.txt",
+      "tests/cases/review.txt",
+      "tests/cases/registers.txt",
+      "tests/cases/sequential.txt"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cdu_model.py",
-  "macros": ["fakeram7_256x34", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cdu_bank/config.tcl", "sdc": ["flow/cdu_bank/func.sdc", "flow/cdu_bank/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cdu_bank/config.tcl",
+    "sdc": [
+      "flow/cdu_bank/func.sdc",
+      "flow/cdu_bank/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

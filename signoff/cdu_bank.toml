@@ -7,6 +7,13 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram_256x128"
 
+# The partition is tested where it stands in the top's bench, which needs the top's memories too.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
