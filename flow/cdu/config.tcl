@@ -18,7 +18,7 @@ set lvt_modules {cdu_port cdu_crossbar cdu_task_table cdu_abort_walker}
 set die_margin 1.08
 set channel 12.0
 set south_band 30.0
-set west_column 105.0
+set west_column 145.0
 set walker_column 36.0
 set north_gap 2.0
 set macro_halo 2.0
@@ -40,13 +40,13 @@ set check_utilization_min 45
 set check_utilization_max 80
 set check_die {385 255}
 set check_macros {
-    u_bank0 R0 106 250
-    u_bank1 R0 250 385
-    u_bank2 R0 106 250
-    u_bank3 R0 250 385
+    u_bank0 R0 146 268
+    u_bank1 R0 268 385
+    u_bank2 R0 146 268
+    u_bank3 R0 268 385
     *u_log* east 0 30
-    *u_table* west 30 105
-    *u_child* west 30 105
+    *u_table* west 30 145
+    *u_child* west 30 145
 }
 set check_partition cdu_bank
 set check_channel_max $channel

@@ -13,8 +13,8 @@ set lvt_modules {cdu_bank_lookup}
 
 # floorplan
 set target_utilization 0.50
-set logic_column 36.0
 set min_core_height 104.0
+set min_logic_column 20.0
 set die_margin 0.54
 set macro_halo 2.0
 set tap_distance 25
@@ -32,14 +32,14 @@ set refine_pins 1
 set setup_repair {-repair_tns 100}
 
 # floorplan targets held by scripts/check_floorplan.py
-set check_utilization_min 35
-set check_utilization_max 60
-set check_die {124.4 105.3}
+set check_utilization_min 45
+set check_utilization_max 55
+set check_die {104.4 105.3}
 set check_macros {
-    *u_record0* east 0 20
-    *u_tag0* west 50 62.3
-    *u_tag1* east 62.1 75
-    *u_record1* west 104 125
+    *u_record0* east 0 17
+    *u_tag0* west 40 52.2
+    *u_tag1* east 52.2 65
+    *u_record1* west 87 105
 }
 set check_pin_sides {* south}
 set check_pin_span $pin_span

@@ -25,13 +25,11 @@ set record_height [expr {[[[lindex $records 0] getMaster] getHeight] / double($d
 set tag_width [expr {[[[lindex $tags 0] getMaster] getWidth] / double($dbu)}]
 set tag_height [expr {[[[lindex $tags 0] getMaster] getHeight] / double($dbu)}]
 
-# Width follows the macro row: record, logic column, two tags back to back, logic column, record.
+# Height holds a record SRAM with room for the pins below it, and the width gives the target
+# utilization with each flop counted at its scan size. The two logic columns take what the
+# macro row leaves.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {2 * $record_width + 2 * $tag_width + 2 * $logic_column}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-
-# Height gives the target utilization, counting each flop at its scan size.
 set macro_area 0.0
 set cell_area 0.0
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
@@ -47,10 +45,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {[string match DFFHQN* [$master getName]]} { set cell_area [expr {$cell_area + $scan_growth}] }
     }
 }
-set core_height [expr {($cell_area + $macro_area) / $target_utilization / $core_width}]
-set core_height [expr {max($core_height, $min_core_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_height [expr {ceil($min_core_height / $row_height) * $row_height}]
+set macro_row [expr {2 * $record_width + 2 * $tag_width}]
+set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+set core_width [expr {max($core_width, $macro_row + 2 * $min_logic_column)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set logic_column [expr {($core_width - $macro_row) / 2.0}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, logic columns %.2f um" \
+    $cell_area $macro_area $core_width $core_height $logic_column]
 
 set margin $die_margin
 set die_width [expr {$core_width + 2 * $margin}]
