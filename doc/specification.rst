@@ -687,11 +687,11 @@ enable should come from a register or a short cone of logic.
 Floorplan
 ---------
 
-The partition is sized from its cell and macro areas at 50% utilization. We
-take an average of 0.12 um2 per cell, which a mix of about one scan flop
-(0.36 um2) to four small gates (about 0.06 um2) gives. The cell area is an
-estimate until trial synthesis, and the macro areas are those of the fakeram
-abstracts, so the sizes below are estimates too.
+The partition is sized from its cell and macro areas at 50% utilization.
+The plan started from an estimate of 24,000 cells at 0.12 um2 each, which gave
+a core of 12,878 um2. The synthesized partition is much smaller, so the core
+is sized from the netlist at floorplan time, with each flip-flop counted at
+the size of its scan twin.
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +699,9 @@ abstracts, so the sizes below are estimates too.
    * - Item
      - Arithmetic
      - um2
-   * - Cells
-     - 24,000 x 0.12
-     - 2,880
+   * - Cells, depth 8, flops at scan size
+     - from the netlist
+     - 1,823
    * - Record SRAMs
      - 2 x 16.72 x 84.0
      - 2,809
@@ -709,33 +709,33 @@ abstracts, so the sizes below are estimates too.
      - 2 x 8.93 x 42.0
      - 750
    * - Core at 50%
-     - (2,880 + 3,559) / 0.5
-     - 12,878
+     - (1,823 + 3,559) / 0.5
+     - 10,764
 
 The macros decide the shape. All signal pins of these SRAMs lie on one
 side edge, on M4, over the macro's whole height, so no macro may stand in
 front of another's pin edge. A record SRAM on top of a tag SRAM would take
-84 + 42 = 126 um, which does not fit. The record SRAMs therefore stand at the
-west and east edges with their pin edges facing inward, and the two tag SRAMs
-stand back to back in the middle, each facing its record SRAM across a
-logic column of about 36 um. Way 0 is on the west side and way 1 on the east.
-The lookup loop joins the two columns above and below the tags. The width
-follows as 16.72 + 36 + 8.93 + 8.93 + 36 + 16.72 = 123.3, so 124 um, and the
-height as 12,878 / 124 = 104 um, which leaves 20 um of height beyond the
-84 um record SRAMs for halos and the logic at the pins. The final sizes are fixed only
-once the macro outlines and halos are drawn.
+84 + 42 = 126 um, which is more than a near-square partition allows. The
+record SRAMs therefore stand at the west and east edges with their pin edges
+facing inward, and the two tag SRAMs stand back to back in the middle, each
+facing its record SRAM across a logic column. Way 0 is on the west side and
+way 1 on the east, and the lookup loop joins the two columns below the tags.
+The height is the record SRAM's 84 um plus room for the logic at the pins,
+104.22 um. The width follows from the area as 10,764 / 104.22 = 103.3 um, so
+each logic column is (103.3 - 2 x 16.72 - 2 x 8.93) / 2 = 26.0 um. The placed
+partition has a core of 103.30 x 104.22 um and a die of 104.38 x 105.30 um,
+at 50.3% utilization.
 
 All 267 pins of the partition (167 inputs, 100 outputs) are on its
-south edge near the center. At a spacing of 0.2 um they take about 53 um of
-the 124 um edge. Signals route on M1 to M6. A routing blockage covers one
+south edge near the center, within a span of 64 um of the 104 um edge. Signals route on M1 to M6. A routing blockage covers one
 third of the M6 tracks, and the partition's abstract leaves that third open,
 so the top can route the tile's network bus over the partitions.
 
-The top is about 385 x 255 um, which is close to 1.5:1. The four partitions
+The top is about 380 x 257 um, which is close to 1.5:1. The four partitions
 form a 2 x 2 block with 12 um channels in the east of the die, above a south
 band of about 30 um that holds the core ports and the crossbar. A west column
-of about 105 um holds the access log, task table, child list and abort
-walker, with the task unit pins on the north edge above it. The 166.6 um access
+of 145 um holds the access log, task table, child list and abort walker,
+with the task unit pins on the north edge above it. The 166.6 um access
 log fits the 225 um of height above the south band. The register port sits at
 the east end of the south band, next to its pins.
 
@@ -746,11 +746,11 @@ the east end of the south band, next to its pins.
      - Arithmetic
      - um
    * - Width
-     - 105 + 12 + 124 + 12 + 124 = 377, plus 8 at the east edge
-     - 385
+     - 145 + 12 + 104.4 + 12 + 104.4 = 377.8 of core, plus the margins
+     - 380
    * - Height
-     - 30 + 104 + 12 + 104 = 250, plus 5 at the north edge
-     - 255
+     - 30 + 105.3 + 12 + 105.3 = 252.6, plus room at the north edge
+     - 257
 
 .. list-table::
    :header-rows: 1

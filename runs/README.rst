@@ -110,6 +110,28 @@ here is an estimate.
      - not run
      - 46,972
      - 66.4%
+   * - bank-4 (23:42)
+     - RTL a70752a, flow 05457df (26 um columns)
+     - ``cdu_bank``
+     - placed
+     - +177.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,744
+     - 50.3%
+   * - top-6 (00:01)
+     - RTL a70752a, flow 05457df (145 um west column)
+     - ``cdu``
+     - placed
+     - +2.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 46,772
+     - 57.6%
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -124,8 +146,9 @@ Records
 * ``partition_budgets.rst``: the partition's port budgets, measured in the
   placed top.
 * ``top_timing.rst``: the top's placement timing, from -1,075 ps to -8.2 ps.
+* ``partition_floorplan.rst``: the partition narrowed to 50% utilization.
 
-Pictures: ``cdu_bank_placed.png`` (bank-3) and ``cdu_placed.png`` (top-5),
+Pictures: ``cdu_bank_placed.png`` (bank-4) and ``cdu_placed.png`` (top-6),
 drawn by ``flow/image.py`` from the placed databases. Orange cells are LVT,
 blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6 tracks kept
 free for the top.
