@@ -619,9 +619,16 @@ module cdu_task_table (
     end
   end
 
+  // The slot is decoded into fixed byte selects. A variable-offset write
+  // becomes a negative shift in the Yosys netlist, which Verilator misreads.
   always_comb begin
-    child_write_data = child_read_data;
-    child_write_data[8 * merge_slot +: 8] = merge_task;
+    for (int s = 0; s < 8; s++) begin
+      if (merge_slot == 3'(s)) begin
+        child_write_data[8 * s +: 8] = merge_task;
+      end else begin
+        child_write_data[8 * s +: 8] = child_read_data[8 * s +: 8];
+      end
+    end
   end
 
   cdu_sram_256x64 u_child (
