@@ -197,3 +197,41 @@ each has its own case in the run ``review`` (``s1`` to ``s4``).
        earlier task that meets one sees it as any other. The requester is
        refused for capacity meanwhile and retries.
      - ``review`` case ``s4``
+
+The protocol models then found three more faults in the rules as amended
+above. Each changed the interface specification, and the bench replays each
+case under the new rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A child's commit waits in the commit buffer while the child is aborted
+       and reported. The task unit reuses the ID, and the walker then takes
+       the old commit and commits the new task.
+     - serious
+     - A buffered commit is dropped when its task's abort is reported, and at
+       once when its task is not running as it arrives.
+     - ``review`` case ``m1``
+   * - M2
+     - T1 and T0 have equal timestamps. T1 writes a line that T0 reads, and T0
+       commits once T1 has its verdicts. T1 then overflows its log and is
+       rolled back, so T0 has committed with rolled-back data.
+     - serious
+     - A commit waits until every equal-timestamp task has its report or has
+       finished, that is, sends no more requests and has every verdict.
+     - ``review`` case ``m2``
+   * - M3
+     - After T0's commit, a new task begins with T0's timestamp, overflows its
+       log and rolls back a line, which aborts the equal-timestamp writer that
+       T0 read from.
+     - serious
+     - A begin's timestamp is later than that of every task offered for
+       commit, and never earlier than its parent's.
+     - ``review`` case ``m3`` (the legal variant)
