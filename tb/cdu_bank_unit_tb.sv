@@ -517,7 +517,7 @@ module cdu_bank_unit_tb;
     end
   end
 
-  // request helpers
+  // request tasks
   task automatic queue_lookup(
     input  logic [1:0]  port,
     input  logic        write,

@@ -139,7 +139,7 @@ var
   depends: array [task_t] of array [task_t] of boolean;
   committed_reader: array [task_t] of boolean;
 
--- helpers
+-- functions
 
 function way_of(line: line_t): way_index_t;
 var
