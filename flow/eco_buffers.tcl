@@ -1,7 +1,7 @@
 # Buffer round of the timing ECO on a routed level: clock drivers upsized where their registers'
-# clock slew is over target at the typical corner, slew and capacitance repair, and hold buffers,
-# on the routed layout's own parasitics. Only new and resized cells move, and only the nets on
-# their pins are routed again globally; the detailed route then runs afresh.
+# clock slew is over target at the typical corner, slew and capacitance repair, setup repair and
+# hold buffers, on the routed layout's own parasitics. Only new and resized cells move, and only
+# the nets on their pins are routed again globally; the detailed route then runs afresh.
 set skip_lef 1
 set corners {ss ff}
 source flow/common.tcl
@@ -15,7 +15,19 @@ file mkdir $reports
 set ::clock_tree_built 1
 read_sdc flow/$level/func.sdc
 unset_case_analysis [get_ports scan_en]
+# The resizer gives a net that it changes new parasitics only from an estimate of its own. With
+# none (EST-0027), the new nets had no wire at all: slew repair put a BUFx2 on a route of 52 fF,
+# which cost 65 ps of setup once routed, and hold repair read +10 ps where the routed layout read
+# -1.6 ps (run top-14). The routed parasitics stand for every net that they name, and the resizer
+# estimates the nets that it changes from their placement.
 foreach corner $corners { read_spef -corner $corner $out/5_2_eco_routed.spef }
+est::set_parasitics_src placement
+proc report_estimate {step} {
+    puts [format "eco_buffers: %s, setup %s ps, hold %s ps, %d slew and %d capacitance misses" $step \
+        [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_estimate "routed"
 set_routing_layers -signal M2-$top_signal_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
@@ -66,8 +78,17 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "eco_buffers: $upsized clock drivers upsized"
 
+report_estimate "clock drivers upsized"
 repair_design -max_utilization $max_utilization
+report_estimate "after slew and capacitance repair"
+# Setup repair on the same parasitics, with a margin for the placement estimates on the changed
+# nets and for the detailed route that follows. On run top-14's routed top, slew repair took setup
+# from -91.3 to -68.1 ps and this repair to -14.3 ps, as estimated here.
+set eco_setup_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization {*}$setup_repair
+report_estimate "after setup repair"
 repair_hold
+report_estimate "after hold repair"
 
 # Only new and resized cells move in legalization.
 set changed {}
