@@ -315,6 +315,9 @@ Records
 * ``make_signoff.rst``: a clean ``make signoff`` (runs bank-9 and top-14), the
   ECO's buffer round tried on the partition (bank-10), and the top's IR drop
   with the partitions placed in.
+* ``top_parasitics.rst``: where top-14 lost setup between global and detailed
+  routing, the ECO's estimates of the nets it changes, and a trial of fixes to
+  global route (run top-16).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 the partition, against which the sign-off check ``record`` compares later runs.

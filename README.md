@@ -44,7 +44,7 @@ The RTL is frozen at commit 0edcb94, the last commit that changed `rtl/`. The be
 The block is not signed off. `signoff/pending` lists each miss with its figure and cause. The top's sign-off report of run top-14 is summarized in `runs/make_signoff.rst`, and that of run top-11 in `runs/top_signoff.rst`.
 
 - The top misses setup by 68.2 ps at the slow corner on 11 endpoints. The worst path runs across the die, from the crossbar's verdict buffer of port 1 to the task table's append overflow. The routed and extracted layout lost about 85 ps against the global route, of which the ECO stage's threshold swaps won back 23 ps.
-- The top misses hold by 32.9 ps at the slow corner and 23.1 ps at the fast one, on scan shifts between registers behind different clock gates. Run top-14 was built before the ECO stage had its buffer round. That round now upsizes clock drivers, repairs slew and capacitance and adds hold buffers on the routed layout's own parasitics, and then routes every net afresh along the global routes. It routed the partition clean with 93 hold buffers, and on top-14's routed top it upsized 10 clock drivers, buffered 283 slew nets and added 507 hold buffers before its reroute. On top-14's routed top the whole round took hold from -32.9 ps to -1.6 ps but setup from -91.3 ps to -156.2 ps before the swaps (-115.8 ps after them), for a cause not yet traced, and that layout has not gone through sign-off.
+- The top misses hold by 32.9 ps at the slow corner and 23.1 ps at the fast one, on scan shifts between registers behind different clock gates. Run top-14 was built before the ECO stage had its buffer round. That round now upsizes clock drivers, repairs slew and capacitance and adds hold buffers on the routed layout's own parasitics, and then routes every net afresh along the global routes. It routed the partition clean with 93 hold buffers, and on top-14's routed top it upsized 10 clock drivers, buffered 283 slew nets and added 507 hold buffers before its reroute. On top-14's routed top the whole round took hold from -32.9 ps to -1.6 ps but setup from -91.3 ps to -156.2 ps before the swaps (-115.8 ps after them). The resizer had timed every net it changed with no wire. Commit 3edccf2 estimates those nets from placement and repairs setup before hold, which gave -109.5 ps of setup and -1.8 ps of hold on the same top once routed. The estimate still leaves out the coupling on long channel nets, which is also most of what the top loses between global and detailed routing (see `runs/top_parasitics.rst`).
 - Sign-off's electrical check finds 405 pins over the slew limit and 8 register outputs over the capacitance limit at the top, on nets that global routing made long (run top-14, before the buffer round).
 - Sign-off's clock check finds 101 register clock pins over the 60 ps clock slew limit at the typical corner, the worst at 198.3 ps, on leaf buffers below the crossbar's probe clock gate (run top-14, before the buffer round).
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 and top-14), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`: its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.47% on VDD and 1.57% on VSS for both levels together against the 3% per rail of the requirements, and at most 0.93% up to the partitions' straps (run top-14, see `runs/make_signoff.rst`). The partition alone drops 0.31% against its 1%.
@@ -52,7 +52,8 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 - Test `begin_burst` fails (`make bench-extra`). Begins that name a parent, sent from all four ports at once, get their verdicts 14 to 17 cycles after acceptance, against the interface's bound of 13 to 14, because the child list's single port takes one such begin every other cycle. It is finding B1 of the design review. The bench's twelve-run list is full, so this test runs outside `signoff run`.
 - Flat timing (`make flat-timing`) on top-14's routed netlists and parasitics finds the same worst paths as sign-off, and also a hold miss of -0.3 ps at the slow corner on a path out of partition `u_bank0`, which the top's timing through the partition's view does not show.
 - The layout script holds each level's clock skew to 100 ps and its insertion delay to 400 ps. The partition passes. On top-14 the top's clk skew is 194.3 ps at the slow corner and 215.8 ps at the fast one, and its insertion delay 724.2 ps. The top's registers are balanced to the partitions' inner latency of 214 ps, so their insertion delay cannot pass the 400 ps bound, which was derived for one level alone.
-- `make signoff` has not yet run in one piece. Its run from a fresh clone of commit e2271b8 built and signed off the partition (run bank-9), but a missing rule for the partition's scan chain list made its parallel step give up the top, so the top was built by the own checks' targets, and its route was killed once for lack of memory and rebuilt (run top-14). The top's GDS, views and `signoff run` were then made in the same clone by `make cdu-views` and `signoff run`. Commit 65fd403 adds the rule. See `runs/make_signoff.rst`. Earlier runs were made by `make` in clones, some with upstream files marked old to reuse a stage (stated for each run in `runs/README.rst`).
+- A one-piece `make signoff` from a fresh clone (commit f7b137f, moved to 3edccf2 before the top's ECO stage; that commit changes only the ECO's buffer round) was still running in the top's ECO stage when this was written. Its partition gave SIGNOFF PASS with bank-9's figures (run bank-11). Its top reached -21.0 ps of setup at global route and -91.7 ps once routed (run top-15).
+- `make signoff` has not yet run in one piece to the end. Its run from a fresh clone of commit e2271b8 built and signed off the partition (run bank-9), but a missing rule for the partition's scan chain list made its parallel step give up the top, so the top was built by the own checks' targets, and its route was killed once for lack of memory and rebuilt (run top-14). The top's GDS, views and `signoff run` were then made in the same clone by `make cdu-views` and `signoff run`. Commit 65fd403 adds the rule. See `runs/make_signoff.rst`. Earlier runs were made by `make` in clones, some with upstream files marked old to reuse a stage (stated for each run in `runs/README.rst`).
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 planned, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The top's 42,722 logic cells are close to the 45,000 that the sign-off size check allows.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
