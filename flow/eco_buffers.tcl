@@ -120,6 +120,67 @@ report_estimate "after setup repair"
 # Hold buffers go beside their loads, so these nets are open to them.
 foreach net $across { $net setDoNotTouch 0 }
 foreach inst $held { $inst setDoNotTouch 0 }
+
+# A net kept as routed gets no buffer from slew repair, so a slew miss left on one is repaired at
+# its driver: a buffer of this level takes the next drive strength of its threshold voltage until
+# the net's loads are within their limit, timed on the net's routed parasitics. On run top-24 a
+# BUFx5 and a BUFx4 in the channel between two partitions drove nets of about 200 um round a
+# partition, at 349.7 and 320.9 ps against 320 ps at the slow corner.
+proc slew_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        if {$name ni $pins} { lappend pins $name }
+    }
+    if {[sta::max_slew_violation_count] && ![llength $pins]} {
+        error "eco_buffers: [sta::max_slew_violation_count] slew misses, none read from the report"
+    }
+    return $pins
+}
+proc larger_buffers {master} {
+    if {![regexp {^BUFx([0-9]+)f?(_ASAP7_75t_[RL])$} $master -> drive vt]} { return {} }
+    set ladder {}
+    foreach cell [get_lib_cells */BUFx*$vt] {
+        if {[get_property $cell dont_use]} continue
+        set name [get_name $cell]
+        regexp {^BUFx([0-9]+)} $name -> size
+        if {$size > $drive} { lappend ladder [list $size $name] }
+    }
+    return [lmap entry [lsort -integer -index 0 $ladder] { lindex $entry 1 }]
+}
+set slew_upsized {}
+set slew_left {}
+foreach name [slew_misses] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_buffers: no pin $name" }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] eq "BLOCK" || [$driver getName] in $slew_upsized} {
+        if {$name ni $slew_left} { lappend slew_left $name }
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    set ladder [larger_buffers $master]
+    if {![llength $ladder]} {
+        lappend slew_left $name
+        continue
+    }
+    foreach larger $ladder {
+        $driver swapMaster [[ord::get_db] findMaster $larger]
+        if {$name ni [slew_misses]} break
+    }
+    lappend slew_upsized [$driver getName]
+    puts "eco_buffers: slew miss at $name: its driver [$driver getName] from $master to [[$driver getMaster] getName]"
+}
+foreach name [slew_misses] {
+    if {$name ni $slew_left} { lappend slew_left $name }
+}
+puts "eco_buffers: [llength $slew_upsized] drivers upsized for slew, [llength $slew_left] slew misses left: [lrange $slew_left 0 9]"
+report_estimate "after slew repair at the drivers"
 repair_hold
 report_estimate "after hold repair"
 
@@ -225,6 +286,8 @@ global_connect
 check_placement -verbose
 set handle [open $reports/5_2_eco_buffers.txt w]
 puts $handle "clock_drivers_upsized $upsized"
+puts $handle "slew_drivers_upsized [llength $slew_upsized]"
+puts $handle "slew_misses_left_before_route [llength $slew_left]"
 puts $handle "cells_changed [llength $changed]"
 puts $handle "nets_routed [dict size $nets]"
 puts $handle "route_path $route_path"

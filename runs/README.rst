@@ -464,6 +464,17 @@ is an estimate.
      - 0
      - 56,645
      - not read
+   * - top-26 (06:25)
+     - the ECO's buffer round with slew repair at the drivers of nets kept as routed, and its timing pass, on top-24's routed database, in a work tree of that change, eight threads
+     - ``cdu``
+     - ECO, routed and extracted
+     - +1.0
+     - 0
+     - +5.1
+     - not read
+     - 0
+     - not read
+     - not read
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -506,7 +517,9 @@ Records
   take them over (runs top-21 to top-23).
 * ``release_eco.rst``: ``make signoff`` with those changes (runs bank-14 and
   top-24), the ECO's stop, its detailed route limited to the nets that it
-  changes, and the M8 wires that this left.
+  changes, and the M8 wires that this left; the ECO kept to M2 to M7
+  (top-25), slew repair at the drivers of nets kept as routed (top-26), and
+  hold repair's estimates beside a new buffer.
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 the partition, against which the sign-off check ``record`` compares later runs.

@@ -221,3 +221,91 @@ different wire: 556 of the 1,118 nets that the round rerouted, and 546
 others that the router's repair moved. Top-25 went no further than this
 stage, so sign-off has not read it. A first try of it, started beside the
 top's sign-off run, was stopped by the kernel for memory at 03:56.
+
+Slew repair at the drivers of nets kept as routed (run top-26)
+--------------------------------------------------------------
+
+The ECO keeps every net with pins on both sides of a partition as routed,
+with its cells, so slew repair had left top-24's two misses in place. Both
+nets start in the 12 um channel between ``u_bank0`` and ``u_bank1`` and run
+about 200 um round ``u_bank0`` to its west side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load pin
+     - Driver
+     - Wire capacitance
+     - Slew at SS, routed
+   * - ``place6931/A``
+     - ``place6932``, BUFx5, at (267.7, 34.8) um
+     - 35.3 fF
+     - 349.7 ps
+   * - ``u_crossbar.victim_task[42]$_DFF_P_/D``
+     - ``place8741``, BUFx4, at (264.7, 44.6) um
+     - 34.2 fF
+     - 320.9 ps
+
+The buffer round now takes each pin that still misses its slew limit after
+slew repair, and steps the buffer that drives its net up its threshold
+voltage's drive ladder until the pin meets the limit, timed on the net's
+routed parasitics. A pin driven by a partition or by a cell other than a
+buffer is listed as left. Run top-26 took top-24's routed database
+(``5_route.odb``, extracted again) through that buffer round and its timing
+pass, at eight threads, in a work tree of the commit that adds the step,
+from 05:46.
+
+.. code-block:: text
+
+   eco_buffers: slew miss at place6931/A: its driver place6932 from BUFx5_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   eco_buffers: slew miss at u_crossbar.victim_task[42]$_DFF_P_/D: its driver place8741 from BUFx4_ASAP7_75t_R to BUFx5_ASAP7_75t_R
+   eco_buffers: 2 drivers upsized for slew, 0 slew misses left:
+   eco_buffers: 564 new or resized cells, 1122 nets routed again globally
+   eco_buffers: 0 DRC markers after detailed routing
+   eco: routed setup 1.0 ps, hold 5.1 ps
+
+Read in OpenROAD's timer on the result, routed and extracted, no pin is
+over its slew or capacitance limit. ``place6931/A`` reads 313.5 ps at SS,
+6.5 ps inside the limit, since most of that slew comes from the wire's own
+resistance; ``victim_task[42]`` reads 296.5 ps. The buffer round took 37
+minutes at a peak of 30.6 GB. Top-26 went no further than this stage, so
+sign-off has not read it.
+
+Hold repair's estimates beside a new buffer
+-------------------------------------------
+
+Three probes ran the buffer round of top-24's routed database up to hold
+repair, without the route: as it stands, with hold repair given the setup
+margin of 20 ps, and with the input ports' nets kept from hold buffers. The
+setup margin changed nothing. Keeping the port nets moved the buffers behind
+the input buffer and cost the register port's clock gate enables more
+(+21.3 ps estimated, against +44.0 ps). The probes and top-25's routed result show
+where the setup of that path goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``task_report_ready`` path
+     - Estimated in hold repair
+     - Routed after top-25's ECO
+   * - setup to ``u_reg_port.u_commit_gate`` ENA at SS, before hold repair
+     - +61.1 ps
+     - (+61.1 ps, routed before the ECO)
+   * - the same, after hold repair
+     - +44.0 ps
+     - +8.0 ps
+   * - hold to ``u_abort_walker.task_report_valid`` at FF, after hold repair
+     - +13.0 ps
+     - +41.9 ps
+   * - capacitance of net ``net9235`` (``input9236/Y``, four loads)
+     - 2.1 fF
+     - 22.6 fF
+
+Hold repair put two BUFx2 between the port and its input buffer
+``input9236``, and three more on the branch to ``task_report_valid``. From
+then on the resizer timed ``net9235``, which it had not changed, on its pin
+capacitance alone, without the 113 um of wire that the routed database gives
+it and that a fresh placement estimate of the same layout gives it (24.0
+fF). So it took the two buffers to cost 17 ps of setup where they cost 53
+ps, and stopped adding delay on the hold path 29 ps beyond its 10 ps margin.
+Why the resizer drops that wire has not been traced; no fix was made.
