@@ -308,4 +308,13 @@ capacitance alone, without the 113 um of wire that the routed database gives
 it and that a fresh placement estimate of the same layout gives it (24.0
 fF). So it took the two buffers to cost 17 ps of setup where they cost 53
 ps, and stopped adding delay on the hold path 29 ps beyond its 10 ps margin.
-Why the resizer drops that wire has not been traced; no fix was made.
+
+A fourth probe ran hold repair with its debug messages on. For endpoint
+``task_report_valid`` it inserted ``hold16181`` at the port, with 61.1 ps of
+setup on the clock gate path, then ``hold16182`` on ``input9236/Y`` for one
+of its loads, which it later took back, since that buffer is not in the
+result. ``net9235`` carried 20.81 fF of routed wire before hold repair and
+0.00 fF after it. So a hold buffer that the resizer tries and takes back
+leaves the net that it stood on without its routed parasitics, and every
+later decision times that net on its pins alone. No fix was made in the
+flow.
