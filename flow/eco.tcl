@@ -71,13 +71,17 @@ proc lvt_twin {inst} {
     if {$cell eq ""} { return "" }
     return [lindex $cell 0]
 }
+# The swaps go on until setup has the level's margin (eco_swap_margin), if it sets one.
+set swap_margin [expr {[info exists eco_swap_margin] ? $eco_swap_margin : 0}]
 set swapped {}
-for {set round 0} {$round < 40 && [worst_slack_of max] < 0} {incr round} {
+for {set round 0} {$round < 40 && [worst_slack_of max] < $swap_margin} {incr round} {
     set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -slack_max 0 -sort_by_slack] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -slack_max $swap_margin -sort_by_slack] {
         foreach pin [[$path_end path] pins] {
             set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
             if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
+            # A clock gate's delay is part of its registers' clock, so it keeps its cell.
+            if {[string match ICG* [[$inst getMaster] getName]]} continue
             set twin [lvt_twin $inst]
             if {$twin ne ""} { dict set candidates [$inst getName] [list [[$inst getMaster] getName] $twin] }
         }

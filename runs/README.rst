@@ -475,6 +475,17 @@ is an estimate.
      - 0
      - not read
      - not read
+   * - top-27 (06:55)
+     - the ECO's timing pass with LVT swaps up to a 15 ps setup margin, on top-26's buffered layout, in a work tree of that change, two threads
+     - ``cdu``
+     - ECO, routed and extracted
+     - +14.8
+     - 0
+     - +5.1
+     - not read
+     - not read
+     - 56,645
+     - not read
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -518,8 +529,9 @@ Records
 * ``release_eco.rst``: ``make signoff`` with those changes (runs bank-14 and
   top-24), the ECO's stop, its detailed route limited to the nets that it
   changes, and the M8 wires that this left; the ECO kept to M2 to M7
-  (top-25), slew repair at the drivers of nets kept as routed (top-26), and
-  hold repair's estimates beside a new buffer.
+  (top-25), slew repair at the drivers of nets kept as routed (top-26), hold
+  repair's estimates beside a new buffer, and LVT swaps up to a setup margin
+  (top-27).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 the partition, against which the sign-off check ``record`` compares later runs.

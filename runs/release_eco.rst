@@ -318,3 +318,31 @@ result. ``net9235`` carried 20.81 fF of routed wire before hold repair and
 leaves the net that it stood on without its routed parasitics, and every
 later decision times that net on its pins alone. No fix was made in the
 flow.
+
+Setup margin from the ECO's swaps (run top-27)
+----------------------------------------------
+
+The ECO's timing pass swaps cells on the paths that miss setup to their LVT
+twins, which share their layout, so no wire moves. It used to stop at 0 ps,
+and top-24 went to sign-off with +0.1 ps on the register port's clock gate
+path, which flat timing reads 11.1 ps lower for the reason above. The pass
+now goes on until the worst path has the level's margin, 15 ps at the top:
+11.1 ps for flat timing's reference, 0.9 ps between the ECO's figure and
+sign-off's on top-24, and 3 ps to spare. Clock gates keep their cells, since
+their delay is part of their registers' clock.
+
+Run top-27 ran that timing pass on top-26's buffered layout, at two threads,
+from 06:51:
+
+.. code-block:: text
+
+   eco: routed setup 1.0 ps, hold 5.1 ps
+   eco: round 0, 2 cells to LVT, setup 14.8 ps
+   eco: 2 cells swapped to LVT
+
+The two cells are the hold buffers ``hold16191`` and ``hold16181`` on
+``task_report_ready``. Setup went from +1.0 to +14.8 ps at SS, and hold stayed
+at +12.6 ps at SS and +5.1 ps at FF. The worst path is still the clock gate
+path, whose other cells were LVT already, so the second round found nothing
+to swap and the pass stopped 0.2 ps short of its margin. Flat timing and
+sign-off have not read this layout.

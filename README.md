@@ -48,7 +48,7 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 
 - Runs bank-14 and top-24 are `make signoff` at twelve threads from a fresh clone of commit 696dfdd, started at 23:32. The top's ECO stage stopped at 02:45 on 2 overflows of its incremental global route (GRT-0116). The clone was moved to commit 36205d2, which lets that route finish and routes in detail only the nets that it rerouted, and the top's ECO and later stages were run with `make -o build/cdu_bank/eco.sha signoff-cdu`, which keeps the partition's finished stages. The ECO's route took 20 minutes and left no marker, against 78 minutes and one marker for the full route of top-17. The own checks were then run by their recipes, since `make` does not pass `-o` to the sub-makes of `own-checks`.
 - The ECO's detailed route put 153 um of signal wire on M8, on 68 nets, because it took its layers from the global route's list, which ends at the cover layer M8 (see `runs/partition_crossings.rst`). Sign-off's routing check fails on the top layer and its DRC on 8 M8 spacing markers. Commit 247209c keeps that route to M2 to M7, as the main route stage does. On top-24's routed database it left no wire on M8, no marker and the same timing (run top-25), but no run has taken it through sign-off.
-- The top's setup margin is +0.1 ps. Two of the ECO's 562 hold buffers went on input `task_report_ready`, which also feeds the register port's clock gate enables, and cost that path 57 ps. Hold repair took them to cost 17 ps: from their insertion on, it timed the input buffer's 113 um net on its pins' capacitance alone (2.1 fF against 22.6 fF routed), so it also over-repaired that hold path by 29 ps (see `runs/release_eco.rst`). A probe with the resizer's debug messages shows the cause: a hold buffer that it tried on that net and took back left the net without its routed parasitics. No fix was made in the flow.
+- The top's setup margin is +0.1 ps. Two of the ECO's 562 hold buffers went on input `task_report_ready`, which also feeds the register port's clock gate enables, and cost that path 57 ps. Hold repair took them to cost 17 ps: from their insertion on, it timed the input buffer's 113 um net on its pins' capacitance alone (2.1 fF against 22.6 fF routed), so it also over-repaired that hold path by 29 ps (see `runs/release_eco.rst`). A probe with the resizer's debug messages shows the cause: a hold buffer that it tried on that net and took back left the net without its routed parasitics. No fix was made in the flow. The ECO's timing pass now swaps cells to their LVT twins until setup has a 15 ps margin, which covers flat timing's later reference (below). On top-26's buffered layout (run top-27) it swapped those two hold buffers and took setup from +1.0 to +14.8 ps, with hold unchanged at +5.1 ps; sign-off has not read that run.
 - Sign-off's electrical check finds 2 pins over the 320 ps slew limit at the slow corner (worst 349.7 ps at `place6931/A`) and none over the capacitance limit, against 347 and 7 on top-17. The worst net runs 166 um along the south band from a BUFx5 (`place6932`), and the ECO leaves it as routed. The ECO's buffer round now steps the driver of such a net up its drive ladder until its loads meet the limit. On top-24's routed database (run top-26) it took `place6932` to BUFx16f and `place8741` to BUFx5, and left no slew miss, with `place6931/A` at 313.5 ps, and the same timing (+1.0 ps setup, +5.1 ps hold). Sign-off has not read that run.
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11, top-14 and top-24), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`: its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.64% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.83% and 0.93% up to the partitions' straps (run top-24). The partition alone drops 0.31% against its 1%.
 - Sign-off's record check has no row for the top in `runs/signoff.csv`. It is written by a run with `--record` once the top passes.
