@@ -486,6 +486,28 @@ is an estimate.
      - not read
      - 56,645
      - not read
+   * - bank-15 (05:51)
+     - ``make signoff THREADS=12`` in a fresh clone of 0f7d308, run through without a stop
+     - ``cdu_bank``
+     - GDS, signed off
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 11,090
+     - 53.0%
+   * - top-28 (08:30)
+     - the same ``make signoff`` as bank-15
+     - ``cdu``
+     - GDS, ``signoff run`` FAIL (2 slew pins, stale routing and DRC rows)
+     - +0.0
+     - 0
+     - +5.2
+     - 0
+     - 0 (DRC), 0 (router)
+     - 56,712
+     - 58.8%
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -532,12 +554,14 @@ Records
   (top-25), slew repair at the drivers of nets kept as routed (top-26), hold
   repair's estimates beside a new buffer, and LVT swaps up to a setup margin
   (top-27).
+* ``release_clean.rst``: a clean ``make signoff`` from a fresh clone of
+  0f7d308, run through without a stop (runs bank-15 and top-28).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 the partition, against which the sign-off check ``record`` compares later runs.
 
-Pictures: ``cdu_bank_placed.png`` (bank-14, placed), ``cdu_bank_routed.png``
-(bank-14, routed), ``cdu_placed.png`` (top-24, placed) and ``cdu_routed.png``
-(top-24, routed), drawn by ``flow/image.py``. Orange cells are LVT,
+Pictures: ``cdu_bank_placed.png`` (bank-15, placed), ``cdu_bank_routed.png``
+(bank-15, routed), ``cdu_placed.png`` (top-28, placed) and ``cdu_routed.png``
+(top-28, routed; the same files as bank-14's and top-24's), drawn by ``flow/image.py``. Orange cells are LVT,
 blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6 tracks kept
 free for the top.
