@@ -508,6 +508,17 @@ is an estimate.
      - 0 (DRC), 0 (router)
      - 56,712
      - 58.8%
+   * - top-29 (10:12)
+     - top-28's clone moved to 87a8dac, the top's ECO and later stages run again with the earlier stages kept by ``make -o``
+     - ``cdu``
+     - GDS, ``signoff run`` FAIL (stale electrical row only)
+     - +13.7
+     - 0
+     - +5.1
+     - 0
+     - 0 (DRC), 0 (router)
+     - 56,712
+     - 58.8%
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -555,7 +566,8 @@ Records
   repair's estimates beside a new buffer, and LVT swaps up to a setup margin
   (top-27).
 * ``release_clean.rst``: a clean ``make signoff`` from a fresh clone of
-  0f7d308, run through without a stop (runs bank-15 and top-28).
+  0f7d308, run through without a stop (runs bank-15 and top-28), and the
+  later ECO on its routed database (top-29).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 the partition, against which the sign-off check ``record`` compares later runs.

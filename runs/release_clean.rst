@@ -129,3 +129,62 @@ verdict, flat timing, the layout check and ``begin_burst``.
 The run took 3 hours 7 minutes to the top's sign-off and 3 hours 46 minutes
 in all, at twelve threads. Its main detailed route took 55 minutes (74 on
 top-24), and the ECO's detailed route peaked at 30.9 GB.
+
+The later ECO on top-28's routed database (run top-29)
+------------------------------------------------------
+
+Run top-29 is a copy of the clone of top-28, moved to commit 87a8dac, whose
+ECO adds slew repair at the drivers of nets kept as routed and LVT swaps up to
+a 15 ps setup margin (runs top-26 and top-27 in ``release_eco.rst``). It
+reran the top's ECO and later stages with
+``make -k -o build/cdu_bank/eco.sha -o build/cdu/synth.sha -o build/cdu/floorplan.sha -o build/cdu/global.sha -o build/cdu/place.sha -o build/cdu/cts.sha -o build/cdu/grt.sha -o build/cdu/route.sha THREADS=12 signoff-cdu``
+from 09:10. The ``-o`` options keep the finished stages, since every stage's
+stamp hashes ``flow/cdu/config.tcl``, where the margin is set, and the ECO
+scripts are an input of the partition's ECO stamp. Only the top's ECO, final
+stage, views and sign-off ran. This is a resumed run, not a clean one; the
+stages that it kept are those of top-28, which the new settings do not touch.
+
+.. code-block:: text
+
+   eco_buffers: slew miss at place6931/A: its driver place6932 from BUFx5_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   eco_buffers: slew miss at u_crossbar.victim_task[42]$_DFF_P_/D: its driver place8741 from BUFx4_ASAP7_75t_R to BUFx5_ASAP7_75t_R
+   eco_buffers: 0 DRC markers after detailed routing
+   eco: routed setup 1.0 ps, hold 5.1 ps
+   eco: round 0, 2 cells to LVT, setup 14.8 ps
+   SIGNOFF FAIL cdu (not signed off): 28 passed; failed: electrical; open: ir, record; not applicable: frozen, antenna, faults
+   fail pending/*: nothing fails under the pending row cdu:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top-28 (clean, 0f7d308)
+     - Top-29 (ECO of 87a8dac)
+   * - setup at SS, func
+     - +0.0 ps
+     - +13.7 ps
+   * - hold at SS / FF
+     - +12.6 / +5.2 ps
+     - +12.6 / +5.1 ps
+   * - slew and capacitance misses
+     - 2 and 0
+     - 0 and 0
+   * - routing, DRC, LVS
+     - pass (stale pending rows aside)
+     - pass
+   * - IR drop (the command's ir check)
+     - 2.5457% VDD, 2.7371% VSS
+     - the same
+   * - flat timing, setup at SS in func mode
+     - -11.0 ps, FAIL
+     - +2.9 ps; hold +12.6 ps at SS and +5.1 ps at FF; PASS
+   * - placed cells, power
+     - 56,712, 103.1 mW
+     - 56,712, 103.1 mW
+
+Electrical failed only on its pending row, which no longer matched a miss;
+the row was removed, and so was the flat timing row. With them gone, the top's
+sign-off has no failed check: the IR row, a fault of the command, and the
+record row stay open, so the top still cannot reach SIGNOFF PASS. Flat timing
+was run by its recipe beside the sign-off, at 09:55; the other own checks
+were not run on top-29. Sign-off finished at 10:12.

@@ -250,7 +250,10 @@ The buffer round now takes each pin that still misses its slew limit after
 slew repair, and steps the buffer that drives its net up its threshold
 voltage's drive ladder until the pin meets the limit, timed on the net's
 routed parasitics. A pin driven by a partition or by a cell other than a
-buffer is listed as left. Run top-26 took top-24's routed database
+buffer is listed as left. The step stops with an error when the timer counts
+slew misses that it cannot read from the report: on bank-15's final database
+with a 20 ps slew limit it read all 31,060 pins, and with the report's
+format replaced it stopped with that error. Run top-26 took top-24's routed database
 (``5_route.odb``, extracted again) through that buffer round and its timing
 pass, at eight threads, in a work tree of the commit that adds the step,
 from 05:46.
