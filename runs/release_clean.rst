@@ -185,6 +185,7 @@ stages that it kept are those of top-28, which the new settings do not touch.
 Electrical failed only on its pending row, which no longer matched a miss;
 the row was removed, and so was the flat timing row. With them gone, the top's
 sign-off has no failed check: the IR row, a fault of the command, and the
-record row stay open, so the top still cannot reach SIGNOFF PASS. Flat timing
+record row stay open, so the top still cannot reach SIGNOFF PASS. With the row removed,
+``signoff run --only electrical`` on top-29 passes, 13 of 13 items. Flat timing
 was run by its recipe beside the sign-off, at 09:55; the other own checks
 were not run on top-29. Sign-off finished at 10:12.
