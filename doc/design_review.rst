@@ -236,7 +236,8 @@ case under the new rules.
        commit, and never earlier than its parent's.
      - ``review`` case ``m3`` (the legal variant)
 
-The bench found one more fault after the RTL was written. It is open.
+The bench found one more fault after the RTL was written. It was fixed in the
+interface, and the RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +252,14 @@ The bench found one more fault after the RTL was written. It is open.
      - All four ports send a begin that names a parent in the same cycle.
        Each such begin reads and then writes the parent's child-list word
        through the macro's single port, so the task table takes one every
-       other cycle. The last verdicts come 14 to 17 cycles after acceptance,
-       against the interface's bound of 13 to 14, which counts only waiting
-       verdicts at the port.
+       other cycle. The last verdicts come 18 cycles after acceptance, and
+       30 of the 68 verdicts missed the bound that the interface then gave
+       begins, which counted only verdicts waiting at the port (13 to 14
+       cycles here).
      - moderate
-     - Open. Either the latency bound gains a term for begins ahead at the
-       task table, or the task table checks such begins at full rate.
-     - test ``begin_burst`` (``make bench-extra``), failing
+     - The interface specification (section Verdict) adds two cycles for
+       each begin ahead at the task table, as it does for lookups ahead in
+       a bank. The child-list macro writes whole words only, so checking
+       such begins at full rate would need a second macro or a copy of the
+       words in flops, and the RTL is left as it is.
+     - test ``begin_burst`` (``make bench-extra``)

@@ -293,8 +293,11 @@ request to the edge after which ``core_verdict_valid`` is 1. For a read or
 write whose bank has nothing else queued or in progress, and whose port has
 no verdict waiting, it is at most 12. Each lookup or probe that is ahead of
 the request in its bank adds at most two cycles, and each verdict waiting
-ahead of it at its port adds one. Begins and requests refused at the port are
-not sent to a bank and have the same bound.
+ahead of it at its port adds one. Requests refused at the port are not sent to
+a bank and have the same bound. Begins have it too, and each begin ahead of
+one at the task table adds at most two cycles. The task table takes the ports'
+begins in turn, so at most three begins from other ports go ahead of each
+begin from the same port.
 
 Ordering rules
 --------------

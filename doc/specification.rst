@@ -353,6 +353,13 @@ of the task before it decides between a grant and a log overflow. The
 latency run of the testbench measures 8 edges. Begins take 3 edges and
 requests refused at the port take 1, since they never enter a bank.
 
+A begin that names a parent reads and then writes the parent's child-list
+word through the macro's single port, so the task table takes one such begin
+every other cycle. When all four ports send them together, later begins wait
+their turn, and the interface adds two edges for each begin ahead at the task
+table. In the testbench's burst of 64 such begins, the last verdicts come 18
+edges after acceptance, two of them spent in the port's verdict queue.
+
 The interface specification (section Verdict) bounds the latency at 12 edges
 for a request whose bank has nothing else queued or in progress and whose
 port has no verdict waiting. That leaves 4 spare edges over the measured 8,

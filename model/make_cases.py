@@ -1268,8 +1268,8 @@ def sequential(v):
 
 def begin_batch(v, tasks, timestamp, parents=None):
     # Begins with a parent go through one port. The begin check takes one of
-    # them every other cycle from any port, so a burst from all four would
-    # wait longer than the interface allows (see begin_burst).
+    # them every other cycle from any port, so a burst from all four waits
+    # at the task table (see begin_burst).
     for task in tasks:
         parent = None if parents is None else parents[task]
         port = task % 4 if parent is None else 0
@@ -1479,9 +1479,9 @@ def record_sweep(v):
 
 
 # Begins with a parent from all four ports at once. The begin check takes one
-# such begin every other cycle, so the last port's begins wait longer than the
-# bound that the interface gives for begins. These cases fail on the RTL and
-# are not among the bench's runs.
+# such begin every other cycle, so later begins wait for those ahead of them at
+# the task table, which the interface's bound for begins allows for. These
+# cases are not among the sign-off bench's runs.
 
 def begin_burst(v):
     v.case("begin_burst_four_ports")

@@ -145,6 +145,8 @@ module cdu_tb;
     longint own_waiting;
     longint probes_done;
     longint port_delivered;
+    longint begins_done;
+    longint own_begins;
     bit aborted_while_waiting;
   } request_t;
 
@@ -201,6 +203,10 @@ module cdu_tb;
   longint probes_possible[4];
   longint probes_done[4];
   longint port_delivered[PORTS];
+  longint begins_accepted = 0;
+  longint begins_done = 0;
+  longint port_begins_accepted[PORTS];
+  longint port_begins_done[PORTS];
   int port_sequence[PORTS];
   int bank_order[PORTS][4];
   int worst_latency = 0;
@@ -534,6 +540,7 @@ module cdu_tb;
     int bound;
     int port_extra;
     int fair_bound;
+    int begins_ahead;
     logic [1:0] kind;
     logic [7:0] report_task;
     bit eligible;
@@ -602,6 +609,12 @@ module cdu_tb;
                        6 * int'(request.own_waiting + 2) +
                        2 * int'(probes_possible[request.bank] - request.probes_done);
           if (fair_bound < bound) bound = fair_bound;
+        end else if (request.op == OP_BEGIN) begin
+          // The task table takes the ports' begins in turn, so at most three
+          // begins of other ports go ahead of each begin of this port.
+          begins_ahead = int'(begins_accepted - request.begins_done - 1);
+          if (4 * request.own_begins + 3 < begins_ahead) begins_ahead = int'(4 * request.own_begins + 3);
+          bound = VERDICT_LIMIT + port_extra + 2 * begins_ahead;
         end else begin
           bound = VERDICT_LIMIT + port_extra;
         end
@@ -665,6 +678,10 @@ module cdu_tb;
           probes_possible[request.bank] += 2;
         end
         if (in_bank(request)) port_bank_done[port][request.bank]++;
+        if (request.op == OP_BEGIN) begin
+          begins_done++;
+          port_begins_done[port]++;
+        end
         if (in_bank(request) && status <= LOG_OVERFLOW && status != ABORTING) begin
           bank_done[request.bank]++;
           if (request.order < bank_order[port][request.bank]) begin
@@ -742,6 +759,12 @@ module cdu_tb;
         request.live_at_accept = started[request.task_id];
         request.incarnation = incarnation[request.task_id];
         request.port_delivered = port_delivered[port];
+        if (request.op == OP_BEGIN) begin
+          request.begins_done = begins_done;
+          request.own_begins = port_begins_accepted[port] - port_begins_done[port];
+          begins_accepted++;
+          port_begins_accepted[port]++;
+        end
         if (in_bank(request)) begin
           request.bank_done = bank_done[request.bank];
           request.own_waiting = port_bank_accepted[port][request.bank] - port_bank_done[port][request.bank];
@@ -782,6 +805,8 @@ module cdu_tb;
       presenting[port] = 1'b0;
       port_sequence[port] = 0;
       port_delivered[port] = 0;
+      port_begins_accepted[port] = 0;
+      port_begins_done[port] = 0;
       for (int bank = 0; bank < 4; bank++) begin
         bank_order[port][bank] = -1;
         port_bank_accepted[port][bank] = 0;
@@ -806,6 +831,8 @@ module cdu_tb;
       probes_possible[bank] = 0;
       probes_done[bank] = 0;
     end
+    begins_accepted = 0;
+    begins_done = 0;
     commit_queue.delete();
     received_reports.delete();
     expected_reports.delete();
