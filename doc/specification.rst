@@ -358,7 +358,7 @@ word through the macro's single port, so the task table takes one such begin
 every other cycle. When all four ports send them together, later begins wait
 their turn, and the interface adds two edges for each begin ahead at the task
 table. In the testbench's burst of 64 such begins, the last verdicts come 18
-edges after acceptance, two of them spent in the port's verdict queue.
+edges after acceptance, each with two verdicts ahead of it at its port.
 
 The interface specification (section Verdict) bounds the latency at 12 edges
 for a request whose bank has nothing else queued or in progress and whose
