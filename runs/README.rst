@@ -520,6 +520,29 @@ is an estimate.
      - 56,712
      - 58.8%
 
+   * - bank-16 (11:21)
+     - ``make signoff THREADS=12`` in a fresh clone of 49d3b77, run through without a stop
+     - ``cdu_bank``
+     - GDS, signed off
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 11,090
+     - 53.0%
+   * - top-30 (14:16)
+     - the same ``make signoff`` as bank-16; ``signoff run --record`` at d3bcb4e on its build at 14:45
+     - ``cdu``
+     - GDS, ``signoff run`` OPEN (IR, a fault of the command, and record; IR alone after ``--record``)
+     - +13.7
+     - 0
+     - +5.1
+     - 0
+     - 0 (DRC), 0 (router)
+     - 56,712
+     - 58.8%
+
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
 row says logic.
@@ -568,12 +591,15 @@ Records
 * ``release_clean.rst``: a clean ``make signoff`` from a fresh clone of
   0f7d308, run through without a stop (runs bank-15 and top-28), and the
   later ECO on its routed database (top-29).
+* ``release_clean_eco.rst``: a clean ``make signoff`` from a fresh clone of
+  49d3b77 with the ECO's slew and swap steps (runs bank-16 and top-30), and
+  the top's first recorded figures.
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
-the partition, against which the sign-off check ``record`` compares later runs.
+each level (the partition's and, from top-30, the top's), against which the sign-off check ``record`` compares later runs.
 
-Pictures: ``cdu_bank_placed.png`` (bank-15, placed), ``cdu_bank_routed.png``
-(bank-15, routed), ``cdu_placed.png`` (top-28, placed) and ``cdu_routed.png``
-(top-28, routed; the same files as bank-14's and top-24's), drawn by ``flow/image.py``. Orange cells are LVT,
+Pictures: ``cdu_bank_placed.png`` (bank-16, placed), ``cdu_bank_routed.png``
+(bank-16, routed), ``cdu_placed.png`` (top-30, placed) and ``cdu_routed.png``
+(top-30, routed; the same files as bank-15's and top-28's), drawn by ``flow/image.py``. Orange cells are LVT,
 blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6 tracks kept
 free for the top.

@@ -1,4 +1,21 @@
 name,figure,value
+cdu,bench_commit_lookups_per_1000_cycles,380
+cdu,bench_lookups_per_1000_cycles,2000
+cdu,bench_verdict_cycles,8
+cdu,bench_worst_verdict_cycles,9
+cdu,cell_area_um2,7557.98
+cdu,core_area_um2,96187.6
+cdu,die_area_um2,97558.2
+cdu,excepted_endpoints,332
+cdu,exceptions,14
+cdu,hold_slack_ns,0.005059
+cdu,max_delays_ns,1.25
+cdu,period_ns,1.25
+cdu,power_mw,103.121
+cdu,setup_slack_ns,0.013664
+cdu,synth_cells,49665
+cdu,timed_endpoints,29660
+cdu,wire_length_um,575151
 cdu_bank,bench_commit_lookups_per_1000_cycles,380
 cdu_bank,bench_lookups_per_1000_cycles,2000
 cdu_bank,bench_verdict_cycles,8

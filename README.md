@@ -2,41 +2,41 @@
 
 The conflict detection unit (CDU) is the speculative-access ordering table of one accelerator tile. It records which in-flight tasks read or wrote each cache line and at what timestamp, answers every access of the tile's four cores with a verdict, and cascades each abort through the victim's lines and children. It is built for ASAP7 at 800 MHz with RVT and LVT cells only, as a top level `cdu` around four hardened `cdu_bank` partitions and 19 SRAMs.
 
-![Routed top level of cdu, run top-28 (grey: the four partitions and three SRAMs; orange LVT and blue RVT cells)](runs/cdu_routed.png)
+![Routed top level of cdu, run top-30 (grey: the four partitions and three SRAMs; orange LVT and blue RVT cells)](runs/cdu_routed.png)
 
-The design is not signed off yet. `make signoff` builds both levels to GDS and views from a fresh clone; run bank-15 and top-28 did so at commit 0f7d308 without a stop. The partition `cdu_bank` gives SIGNOFF PASS. The top `cdu` meets setup (+0.0 ps at the slow corner) and hold (+5.2 ps at the fast corner) in `signoff run`, has no routing or DRC marker and no wire above M7, and LVS, the bench, gate-level simulation, the clock checks and the level check pass. Two pins are over the slew limit, the IR check fails on a fault of the sign-off command, and the record check waits for a top that passes. The routing and DRC checks fail only on their stale pending rows, removed since. Commit 87a8dac's ECO clears the two slew misses and gives setup a 15 ps margin: rerun on top-28's routed database (run top-29, a resumed run), it leaves the top with no failed check in `signoff run` once two stale pending rows are removed, setup +13.7 ps, hold +5.1 ps, no slew miss, and flat timing passing; IR (a fault of the command) and record stay open. The misses are listed under Open items.
+The design is not signed off yet. `make signoff` builds both levels to GDS and views from a fresh clone, and runs bank-16 and top-30 did so at commit 49d3b77 without a stop. The partition `cdu_bank` gives SIGNOFF PASS. The top `cdu` gives SIGNOFF OPEN with 29 checks passed and none failed. It meets setup by +13.7 ps at the slow corner and hold by +5.1 ps at the fast corner, has no slew or capacitance miss, no routing or DRC marker and no wire above M7, and LVS, the bench, gate-level simulation, the clock checks and the level check pass. A run with `--record` on the same build then wrote the top's figures to `runs/signoff.csv`, which leaves only the IR check open. That check fails on a fault of the sign-off command, and the own check `make ir-flat` stands in for it. The own layout check finds the top's clock skew and insertion delay over their targets. Both are described under Open items.
 
 ## Targets and results
 
-Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures for `cdu_bank` come from `signoff run` on the routed layout of run bank-15, and those for `cdu` from `signoff run` on run top-28, unless the table says otherwise. Both repeat bank-14 and top-24 except where the table says so. The SRAM models have a single typical timing view and no power data, so every slack, power and IR figure that involves them is an estimate. The runs are listed in `runs/README.rst`.
+Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures for `cdu_bank` come from `signoff run` on the routed layout of run bank-16, and those for `cdu` from `signoff run` on run top-30, unless the table says otherwise. The SRAM models have a single typical timing view and no power data, so every slack, power and IR figure that involves them is an estimate. The runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup, `cdu_bank` | 1.25 ns, 40 ps uncertainty | +108.8 ps, routed and extracted | bank-15, `signoff run` |
-| Hold at FF, `cdu_bank` | 10 ps uncertainty | +4.3 ps | bank-15, `signoff run` |
-| Core clock `clk`, setup, `cdu` | 1.25 ns, 40 ps uncertainty | +0.0 ps (0.014 ps), routed and extracted; +13.7 ps with the ECO of 87a8dac (top-29) | top-28, top-29, `signoff run` |
-| Hold, `cdu` | 10 ps uncertainty | +12.6 ps at SS, +5.2 ps at FF | top-28, `signoff run` |
-| Register clock `reg_clk`, scan shift | 10 ns | met in both modes at both levels | bank-15, top-28, `signoff run` |
-| Slew and capacitance, `cdu` | Liberty limits (320 ps slew at SS) | 2 pins over the slew limit (worst 349.7 ps), no capacitance miss; none with the ECO of 87a8dac (top-29) | top-28, top-29, `signoff run` |
-| Clock slew, `cdu` | 60 ps at TT | met (the report's clock slew figure is 37.2 ps) | top-24 and top-28, `signoff run` |
+| Core clock `clk`, setup, `cdu_bank` | 1.25 ns, 40 ps uncertainty | +108.8 ps, routed and extracted | bank-16, `signoff run` |
+| Hold at FF, `cdu_bank` | 10 ps uncertainty | +4.3 ps | bank-16, `signoff run` |
+| Core clock `clk`, setup, `cdu` | 1.25 ns, 40 ps uncertainty | +13.7 ps, routed and extracted | top-30, `signoff run` |
+| Hold, `cdu` | 10 ps uncertainty | +12.6 ps at SS, +5.1 ps at FF | top-30, `signoff run` |
+| Register clock `reg_clk`, scan shift | 10 ns | met in both modes at both levels | bank-16, top-30, `signoff run` |
+| Slew and capacitance, `cdu` | Liberty limits (320 ps slew at SS) | no miss | top-30, `signoff run` |
+| Clock slew, `cdu` | 60 ps at TT | met (the report's clock slew figure is 37.2 ps) | top-30, `signoff run` |
 | Verdict latency, idle bank | at most 12 cycles | 8 cycles | bench run `latency`, commit e950cac |
 | Peak throughput | at least 2,000 lookups per 1,000 cycles | 2,000 | bench run `workload`, commit e950cac |
 | Throughput with commits running | recorded | 380 lookups per 1,000 cycles | bench run `workload`, commit e950cac |
 | Worst latency under the workload | recorded | 9 cycles | bench run `workload`, commit e950cac |
-| Cells in `cdu_bank` | 24,000 planned, at most 72,000 logic cells | 8,811 synthesized (8,057 logic), 11,090 placed after the tree and repair | bank-15 |
-| Cells in `cdu` outside the partitions | 15,000 planned, at most 45,000 logic cells | 49,665 synthesized (42,722 logic), 56,712 placed and routed | top-28 |
-| SRAM macros | 19 | 19 (4 per partition, 3 at the top) | bank-15, top-28 |
-| SLVT instances | none at any level | none in the 87 netlists, DEFs, GDS files, LEFs, Liberty views, databases and SPEFs of both levels | `make check-slvt` on bank-15 and top-28 |
-| Static IR drop per rail | 3%, shared as 1% in a partition and 2% at the top | 0.31% in `cdu_bank`; at the top 2.55% on VDD and 2.74% on VSS by `signoff run` (open, a fault of the command); 1.64% and 1.63% for both levels together by `make ir-flat`, and at most 0.93% up to the partitions' straps | bank-15, top-28 |
-| Power | recorded | 19.5 mW per partition, 103.1 mW for the top with its partitions | bank-15, top-28, `signoff run` |
-| Partition utilization | about 50%, near square | 53.0% routed, 104.4 x 105.3 um die | bank-15 |
-| Top aspect ratio | about 1.5:1 | 1.48:1 (379.9 x 256.8 um) | top-28, `make check-layout` |
-| Channels between partitions | at most 12 um | 11.97 um | top-28, `make check-layout` |
-| Routing layers | partition M1 to M6 with a third of M6 free, top to M7, supply M8 and M9 | partition to M6 with 78.0% of the M6 tracks free; top to M7 | bank-15, top-28, `make check-layout` |
-| Coverage of the RTL by the bench | 90% of lines and branches | 99.9% lines, 99.0% branches | `signoff run --only coverage`, commit e950cac |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (29 of 30 by the design's own bench); top 30 of 30 and 19 of 20 | `signoff run --only mutants`, commit 081795c |
+| Cells in `cdu_bank` | 24,000 planned, at most 72,000 logic cells | 8,811 synthesized (8,057 logic), 11,090 placed after the tree and repair | bank-16 |
+| Cells in `cdu` outside the partitions | 15,000 planned, at most 45,000 logic cells | 49,665 synthesized (42,722 logic), 56,712 placed and routed | top-30 |
+| SRAM macros | 19 | 19 (4 per partition, 3 at the top) | bank-16, top-30 |
+| SLVT instances | none at any level | none in the 87 netlists, DEFs, GDS files, LEFs, Liberty views, databases and SPEFs of both levels | `make check-slvt` on bank-16 and top-30 |
+| Static IR drop per rail | 3%, shared as 1% in a partition and 2% at the top | 0.31% in `cdu_bank`; at the top 2.55% on VDD and 2.74% on VSS by `signoff run` (open, a fault of the command); 1.64% and 1.63% for both levels together by `make ir-flat`, and at most 0.93% up to the partitions' straps | bank-16, top-30 |
+| Power | recorded | 19.5 mW per partition, 103.1 mW for the top with its partitions | bank-16, top-30, `signoff run` |
+| Partition utilization | about 50%, near square | 53.0% routed, 104.4 x 105.3 um die | bank-16 |
+| Top aspect ratio | about 1.5:1 | 1.48:1 (379.9 x 256.8 um) | top-30, `make check-layout` |
+| Channels between partitions | at most 12 um | 11.97 um | top-30, `make check-layout` |
+| Routing layers | partition M1 to M6 with a third of M6 free, top to M7, supply M8 and M9 | partition to M6 with 78.0% of the M6 tracks free; top to M7 | bank-16, top-30, `make check-layout` |
+| Coverage of the RTL by the bench | 90% of lines and branches | top 99.9% of lines and 99.0% of branches, partition 100% and 100% | bank-16, top-30, `signoff run` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (29 of 30 by the design's own bench); top 30 of 30 and 19 of 20 | bank-16, top-30, `signoff run` |
 | Protocol model | no counterexample | all four runs pass | `make model`, commit e459b56 |
-| DRC and LVS | clean | clean at both levels, no routing marker | bank-15, top-28, `signoff run` |
+| DRC and LVS | clean | clean at both levels, no routing marker | bank-16, top-30, `signoff run` |
 
 ## RTL freeze
 
@@ -44,20 +44,17 @@ The RTL is frozen at commit 0edcb94, the last commit that changed `rtl/`. The be
 
 ## Open items
 
-The block is not signed off. `signoff/pending` lists each miss with its figure and cause. Runs bank-15 and top-28 are described in `runs/release_clean.rst`, bank-14, top-24 and the ECO trials top-25 to top-27 in `runs/release_eco.rst`, the nets across the partitions in `runs/partition_crossings.rst`, and earlier top runs in the records that `runs/README.rst` lists.
+The block is not signed off. `signoff/pending` lists each miss with its figure and cause. Runs bank-16 and top-30 are described in `runs/release_clean_eco.rst`, the earlier clean run bank-15 and top-28 in `runs/release_clean.rst`, the ECO's development in `runs/release_eco.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
-- Runs bank-15 and top-28 are `make signoff` at twelve threads from a fresh clone of commit 0f7d308, started at 05:23 and run through to the own checks without a stop (see `runs/release_clean.rst`). Every stage up to the ECO repeated top-24 to the tenth of a picosecond. The top signed off at 08:30 with SIGNOFF FAIL: 26 checks passed, the routing and DRC checks failed only on their pending rows, which no longer matched a miss and were removed, and electrical, IR and record are open. Runs bank-14 and top-24 (commit 696dfdd, the top's ECO resumed at 36205d2) are in `runs/release_eco.rst`.
-- The ECO's detailed route once put 153 um of signal wire on M8 (top-24). Commit 247209c keeps it to M2 to M7, and top-28 has no wire above M7 and a clean DRC.
-- The top's setup margin was +0.0 ps in sign-off on the clean run (top-28; +0.1 ps on top-24). Two of the ECO's 562 hold buffers went on input `task_report_ready`, which also feeds the register port's clock gate enables, and cost that path 57 ps. Hold repair took them to cost 17 ps: from their insertion on, it timed the input buffer's 113 um net on its pins' capacitance alone (2.1 fF against 22.6 fF routed), so it also over-repaired that hold path by 29 ps (see `runs/release_eco.rst`). A probe with the resizer's debug messages shows the cause: a hold buffer that it tried on that net and took back left the net without its routed parasitics. No fix was made in the flow. The ECO's timing pass now swaps cells to their LVT twins until setup has a 15 ps margin, which covers flat timing's later reference (below). On top-26's buffered layout (run top-27) it swapped those two hold buffers and took setup from +1.0 to +14.8 ps, with hold unchanged at +5.1 ps; sign-off has not read that run. Run top-29 took the same ECO through sign-off on top-28's routed database: +13.7 ps.
-- On the clean run (top-28), as on top-24, sign-off's electrical check finds 2 pins over the 320 ps slew limit at the slow corner (worst 349.7 ps at `place6931/A`) and none over the capacitance limit, against 347 and 7 on top-17. The worst net runs 166 um along the south band from a BUFx5 (`place6932`), and the ECO leaves it as routed. The ECO's buffer round now steps the driver of such a net up its drive ladder until its loads meet the limit. On top-24's routed database (run top-26) it took `place6932` to BUFx16f and `place8741` to BUFx5, and left no slew miss, with `place6931/A` at 313.5 ps, and the same timing (+1.0 ps setup, +5.1 ps hold). Sign-off has not read that run. Run top-29 took it through sign-off on top-28's routed database: no slew or capacitance miss, and the electrical check's pending row was removed.
-- The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11, top-14, top-24 and top-28), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`: its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.64% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.83% and 0.93% up to the partitions' straps (runs top-24 and top-28). The partition alone drops 0.31% against its 1%.
-- Sign-off's record check has no row for the top in `runs/signoff.csv`. It is written by a run with `--record` once the top passes.
-- Flat timing (`make flat-timing`) on top-24, and again on top-28, finds -11.0 ps of setup at the slow corner, on the input path from `task_report_ready` to the register port's commit clock gate, which sign-off reads at +0.1 ps, and -9.1 ps to the abort clock gate (+2.0 ps in sign-off; -9.2 ps on top-28). The path lies wholly in the top, and its cells and wires add up to the same delay in both, to 0.1 ps. The 11 ps lie in the reference of the port budget, the mean clock arrival at the registers: sign-off takes the mean over the top's own registers, with the partitions seen through their timing views, and the flat session over every register of the hierarchy, the partitions' own included, whose clocks run through the partitions' trees. The reference register moves from 625.8 ps to 636.9 ps at the slow corner, and every input of the top arrives 11.1 ps later in the flat session (traced on top-24's databases). Hold is met flat, at +12.6 ps at the slow corner and +5.1 ps at the fast one. Top-15 had a flat hold miss of -5.0 ps out of partition `u_bank3`. On top-29, with the ECO's 15 ps swap margin, flat timing passes: +2.9 ps of setup at the slow corner, hold +12.6 and +5.1 ps; its pending row was removed.
-- The layout script holds each level's clock skew to 100 ps and its insertion delay to 400 ps. The partition passes. On top-28 the top's clk skew is 194.8 ps at the slow corner and 203.9 ps at the fast one, and its insertion delay 651.2 ps and 413.9 ps (top-24: the same skew, 651.1 and 413.8 ps). Its other items pass, the highest signal layer M7 among them. The top's registers are balanced to the partitions' inner latency (219 ps at the slow corner on bank-15), so their insertion delay cannot pass the 400 ps bound, which was derived for one level alone.
+- The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-30), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.64% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.83% and 0.93% up to the partitions' straps (runs top-24, top-28 and top-30). The partition alone drops 0.31% against its 1%. The check gave the same figures again with signoff 1.6d on top-29 and top-30.
+- The layout script holds each level's clock skew to 100 ps and its insertion delay to 400 ps. The partition passes. On top-30 the top's clk skew is 194.8 ps at the slow corner and 203.9 ps at the fast one, and its insertion delay 651.2 ps and 413.9 ps, as on top-24 and top-28. Its other items pass, the highest signal layer M7 among them. The top's registers are balanced to the partitions' inner latency (219 ps at the slow corner), so their insertion delay cannot pass the 400 ps bound, which was derived for one level alone, and the skew comes from the gated branches.
+- Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). On `task_report_ready` it then timed a 113 um net on its pins alone, over-repaired one hold path by 29 ps and cost setup 53 ps where it estimated 17 ps. The ECO's timing pass swaps cells to their LVT twins until setup has a 15 ps margin, which gives back that loss (+13.7 ps on top-30).
+- Flat timing (`make flat-timing`) passes on top-30 with +2.9 ps of setup at the slow corner, 10.8 ps less than sign-off reads on the same path, from `task_report_ready` to the register port's commit clock gate. The difference lies in the reference of the port budget, the mean clock arrival at the registers: sign-off takes the mean over the top's own registers, with the partitions seen through their timing views, and the flat session over every register of the hierarchy. The flat reference arrives 11.1 ps later at the slow corner (traced on top-24). Hold is met flat, at +12.6 ps at the slow corner and +5.1 ps at the fast one.
+- The partition's hold margin is +4.3 ps at the fast corner, the thinnest of either level.
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 planned, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The top's 42,722 logic cells are close to the 45,000 that the sign-off size check allows.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
-- The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation is short, does not assert a reset in mid-traffic, and Icarus takes the else branch of an unknown condition, so some unknowns can be hidden.
+- The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation is short, does not assert a reset in mid-traffic, and Icarus takes the else branch of an unknown condition, so some unknowns can be hidden. The interface's latency bound for begins leaves out the cycles in which the abort walker's reads of the task table hold the begins back. No bench run has exceeded the bound, but no test aims at that case.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
 ## Test
