@@ -532,7 +532,7 @@ is an estimate.
      - 11,090
      - 53.0%
    * - top-30 (14:16)
-     - the same ``make signoff`` as bank-16; ``signoff run --record`` at d3bcb4e on its build at 14:45
+     - the same ``make signoff`` as bank-16; ``signoff run --record`` at d3bcb4e on its build at 14:45, and ``signoff run`` at bdc0681 at 15:17 (OPEN on IR alone)
      - ``cdu``
      - GDS, ``signoff run`` OPEN (IR, a fault of the command, and record; IR alone after ``--record``)
      - +13.7

@@ -110,8 +110,13 @@ wrote the top's 17 figures:
 Commit d3bcb4e differs from 49d3b77 only in the testbench's latency bound for
 begins, the CI steps, comments and documents, so the bench figures are the
 same. The file and the
-removed row were committed after this run. Only the IR row now keeps the top
-from SIGNOFF PASS.
+removed row were committed after this run, in commit bdc0681. A full run at
+that commit on the same build then compared the figures and passed the record
+check, so only the IR row keeps the top from SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cdu (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, faults
 
 The IR check was also run again alone on top-29's build with signoff 1.6d, and
 gave the same 2.5457% and 2.7371%.

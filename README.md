@@ -4,7 +4,7 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 ![Routed top level of cdu, run top-30 (grey: the four partitions and three SRAMs; orange LVT and blue RVT cells)](runs/cdu_routed.png)
 
-The design is not signed off yet. `make signoff` builds both levels to GDS and views from a fresh clone, and runs bank-16 and top-30 did so at commit 49d3b77 without a stop. The partition `cdu_bank` gives SIGNOFF PASS. The top `cdu` gives SIGNOFF OPEN with 29 checks passed and none failed. It meets setup by +13.7 ps at the slow corner and hold by +5.1 ps at the fast corner, has no slew or capacitance miss, no routing or DRC marker and no wire above M7, and LVS, the bench, gate-level simulation, the clock checks and the level check pass. A run with `--record` on the same build then wrote the top's figures to `runs/signoff.csv`, which leaves only the IR check open. That check fails on a fault of the sign-off command, and the own check `make ir-flat` stands in for it. The own layout check finds the top's clock skew and insertion delay over their targets. Both are described under Open items.
+The design is not signed off yet. `make signoff` builds both levels to GDS and views from a fresh clone, and runs bank-16 and top-30 did so at commit 49d3b77 without a stop. The partition `cdu_bank` gives SIGNOFF PASS. The top `cdu` gives SIGNOFF OPEN with 29 checks passed and none failed. It meets setup by +13.7 ps at the slow corner and hold by +5.1 ps at the fast corner, has no slew or capacitance miss, no routing or DRC marker and no wire above M7, and LVS, the bench, gate-level simulation, the clock checks and the level check pass. A run with `--record` on the same build then wrote the top's figures to `runs/signoff.csv`. With them committed, a full `signoff run` at commit bdc0681 on that build gives SIGNOFF OPEN with 30 checks passed and only the IR check open. That check fails on a fault of the sign-off command, and the own check `make ir-flat` stands in for it. The own layout check finds the top's clock skew and insertion delay over their targets. Both are described under Open items.
 
 ## Targets and results
 
