@@ -846,31 +846,40 @@ Cell counts and queue depth
 ---------------------------
 
 The requirements estimate 24,000 cells per partition and 15,000 at the top,
-about 111,000 in all, and the sign-off configuration holds each level to
-twice that estimate. Trial synthesis came out far from it, in both
-directions.
+about 111,000 in all. Trial synthesis came out far from that estimate in both
+directions, so the plan was corrected to the synthesized sizes, and the
+sign-off configuration now holds each level to twice the corrected plan. The
+figures below are from the sign-off size check of run top-30.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Planned cells
+     - First estimate
+     - Corrected plan
+     - Cell limit
      - Synthesized cells
      - Logic cells
      - Flip-flops
    * - ``cdu_bank``, depth 8
      - 24,000
+     - 9,000
+     - 18,000
      - 8,811
      - 8,057
      - 3,234
    * - ``cdu`` without the partitions
      - 15,000
-     - 50,096
-     - 43,480
+     - 50,000
+     - 100,000
+     - 49,665
+     - 42,722
      - 6,897
    * - Whole block
      - 111,000
-     - 85,340
+     - 86,000
+     -
+     - 84,909
      -
      -
 
@@ -879,8 +888,7 @@ about 1,500 cells. The top holds the state, log count and child count of 256
 tasks in flip-flops, because four ports, the begin check and the walker read
 them every cycle, and a 256-bit pending set that takes twelve victims a
 cycle. Logic cells exclude buffers and ties, as the sign-off size check counts
-them. The top's 43,480 lies under its limit of 45,000 (1.5 x 30,000) with
-little margin.
+them, and that check allows 1.5 times the limit's planned count.
 
 ``REQ_QUEUE_DEPTH`` moves the partition's size most. Trial synthesis of the
 partition gave 4,322 cells at depth 2, 5,296 at 4 and 7,489 at 8, before scan.

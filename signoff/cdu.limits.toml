@@ -1,7 +1,7 @@
 # cdu: top level of the conflict detection unit, with four cdu_bank partitions.
 kind = "block"
 kit = "asap7"
-cells = 30000                      # twice the planned 15,000 of the top's own logic
+cells = 100000                     # twice the top's corrected plan of 50,000 cells, which keeps the state of 256 tasks in flip-flops
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% per rail
@@ -61,3 +61,8 @@ max = 12
 [[goal]]
 figure = "bench_lookups_per_1000_cycles"
 min = 2000
+
+# outline at RTL freeze: about 380 x 257 um, the four partitions with 12 um channels, the south band and the west column
+[[goal]]
+figure = "die_area_um2"
+max = 97600

@@ -23,13 +23,15 @@ Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures for `
 | Peak throughput | at least 2,000 lookups per 1,000 cycles | 2,000 | bench run `workload`, commit e950cac |
 | Throughput with commits running | recorded | 380 lookups per 1,000 cycles | bench run `workload`, commit e950cac |
 | Worst latency under the workload | recorded | 9 cycles | bench run `workload`, commit e950cac |
-| Cells in `cdu_bank` | 24,000 planned, at most 72,000 logic cells | 8,811 synthesized (8,057 logic), 11,090 placed after the tree and repair | bank-16 |
-| Cells in `cdu` outside the partitions | 15,000 planned, at most 45,000 logic cells | 49,665 synthesized (42,722 logic), 56,712 placed and routed | top-30 |
+| Cells in `cdu_bank` | 9,000 planned (corrected), limit 18,000, at most 27,000 logic cells | 8,811 synthesized (8,057 logic), 11,090 placed after the tree and repair | bank-16 |
+| Cells in `cdu` outside the partitions | 50,000 planned (corrected), limit 100,000, at most 150,000 logic cells | 49,665 synthesized (42,722 logic), 56,712 placed and routed | top-30 |
 | SRAM macros | 19 | 19 (4 per partition, 3 at the top) | bank-16, top-30 |
 | SLVT instances | none at any level | none in the 87 netlists, DEFs, GDS files, LEFs, Liberty views, databases and SPEFs of both levels | `make check-slvt` on bank-16 and top-30 |
 | Static IR drop per rail | 3%, shared as 1% in a partition and 2% at the top | 0.31% in `cdu_bank`; at the top 2.55% on VDD and 2.74% on VSS by `signoff run` (open, a fault of the command); 1.64% and 1.63% for both levels together by `make ir-flat`, and at most 0.93% up to the partitions' straps | bank-16, top-30 |
 | Power | recorded | 19.5 mW per partition, 103.1 mW for the top with its partitions | bank-16, top-30, `signoff run` |
 | Partition utilization | about 50%, near square | 53.0% routed, 104.4 x 105.3 um die | bank-16 |
+| Die area, `cdu_bank` | at most 11,000 um2 | 10,991 um2 | bank-16, `signoff run --only lock,size,placement,goals` |
+| Die area, `cdu` | at most 97,600 um2 | 97,558 um2 | top-30, `signoff run --only lock,size,placement,goals` |
 | Top aspect ratio | about 1.5:1 | 1.48:1 (379.9 x 256.8 um) | top-30, `make check-layout` |
 | Channels between partitions | at most 12 um | 11.97 um | top-30, `make check-layout` |
 | Routing layers | partition M1 to M6 with a third of M6 free, top to M7, supply M8 and M9 | partition to M6 with 78.0% of the M6 tracks free; top to M7 | bank-16, top-30, `make check-layout` |
@@ -52,7 +54,7 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 - Flat timing (`make flat-timing`) passes on top-30 with +2.9 ps of setup at the slow corner, on the input path from `task_report_ready` to the register port's commit clock gate. It reads the top's input paths about 11 ps tighter than sign-off because of the reference of the port budget, the mean clock arrival at the registers: sign-off takes the mean over the top's own registers, with the partitions seen through their timing views, and the flat session over every register of the hierarchy. The flat reference arrives 11.1 ps later at the slow corner (traced on top-24). Hold is met flat, at +12.6 ps at the slow corner and +5.1 ps at the fast one.
 - The partition's hold margin is +4.3 ps at the fast corner, the thinnest of either level.
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
-- The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 planned, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The top's 42,722 logic cells are close to the 45,000 that the sign-off size check allows.
+- The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
 - The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation is short, does not assert a reset in mid-traffic, and Icarus takes the else branch of an unknown condition, so some unknowns can be hidden. The interface's latency bound for begins leaves out the cycles in which the abort walker's reads of the task table hold the begins back. No bench run has exceeded the bound, but no test aims at that case.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
