@@ -59,6 +59,37 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 - The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation is short, does not assert a reset in mid-traffic, and Icarus takes the else branch of an unknown condition, so some unknowns can be hidden. The interface's latency bound for begins leaves out the cycles in which the abort walker's reads of the task table hold the begins back. No bench run has exceeded the bound, but no test aims at that case.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
+## Hand-off views
+
+`make views` writes the hand-off set of each level into `build/LEVEL/views/`, after the level's GDS. CORNER is `ss`, `tt` or `ff` and MODE is `func` or `shift`. `make check-handoff` reads each level's set alone in plain OpenSTA and compares the worst setup and hold slack of both modes at SS and FF with the level's sign-off report.
+
+| File | Level | Build target | Use |
+|---|---|---|---|
+| `build/cdu_bank/views/cdu_bank.gds` | `cdu_bank` | `make cdu_bank-views` | Layout of the partition (the SRAMs as empty cells) |
+| `build/cdu_bank/views/cdu_bank.lef` | `cdu_bank` | `make cdu_bank-views` | Abstract for placing the partition, every signal layer blocked but the M6 bands left to the top |
+| `build/cdu_bank/views/cdu_bank_CORNER.lib` | `cdu_bank` | `make cdu_bank-views` | Timing model of the partition at each corner, written without the clock port's driver |
+| `build/cdu_bank/views/cdu_bank.v` | `cdu_bank` | `make cdu_bank-views` | Routed netlist, without fill, decap and tap cells |
+| `build/cdu_bank/views/cdu_bank_CORNER.spef` | `cdu_bank` | `make cdu_bank-views` | Extracted parasitics (one set of RC rules, so the three files are equal) |
+| `build/cdu_bank/views/cdu_bank_MODE_CORNER.sdc` | `cdu_bank` | `make cdu_bank-views` | Constraints of each mode and corner that read without the sign-off installation, the port budgets' clock reference written as numbers |
+| `build/cdu_bank/views/cdu_bank_setup.tcl` | `cdu_bank` | `make cdu_bank-views` | Set-up script for OpenSTA or OpenROAD: the kit's RVT and LVT Liberty of one corner from `$FLOW_HOME/platforms/asap7`, the SRAM views, netlist, constraints and parasitics, and the cell lists |
+| `build/cdu_bank/views/cdu_bank_dont_use.txt` | `cdu_bank` | `make cdu_bank-views` | Cells the flow never places |
+| `build/cdu_bank/views/cdu_bank_clock_buffers.txt` | `cdu_bank` | `make cdu_bank-views` | Clock tree buffers |
+| `build/cdu_bank/views/cdu_bank_hold_buffers.txt` | `cdu_bank` | `make cdu_bank-views` | Buffers for hold repair |
+| `build/cdu_bank/views/cdu_bank_fill.txt` | `cdu_bank` | `make cdu_bank-views` | Filler and decap cells of both flavors |
+| `build/cdu/views/cdu.gds` | `cdu` | `make cdu-views` | Layout of the top with the partitions' layouts merged in (the SRAMs as empty cells) |
+| `build/cdu/views/cdu.lef` | `cdu` | `make cdu-views` | Abstract of the top |
+| `build/cdu/views/cdu_CORNER.lib` | `cdu` | `make cdu-views` | Timing model of the top at each corner |
+| `build/cdu/views/cdu.v` | `cdu` | `make cdu-views` | Routed netlist of the top, without fill, decap and tap cells, with the partitions as `cdu_bank` instances |
+| `build/cdu/views/cdu_CORNER.spef` | `cdu` | `make cdu-views` | Extracted parasitics of the top, the partitions' insides excluded |
+| `build/cdu/views/cdu_MODE_CORNER.sdc` | `cdu` | `make cdu-views` | Constraints of each mode and corner that read without the sign-off installation, the port budgets' clock references written as numbers |
+| `build/cdu/views/cdu_setup.tcl` | `cdu` | `make cdu-views` | Set-up script for OpenSTA or OpenROAD: as the partition's, and the partition's Liberty and LEF from `build/cdu_bank/views/` |
+| `build/cdu/views/cdu_dont_use.txt` | `cdu` | `make cdu-views` | Cells the flow never places |
+| `build/cdu/views/cdu_clock_buffers.txt` | `cdu` | `make cdu-views` | Clock tree buffers |
+| `build/cdu/views/cdu_hold_buffers.txt` | `cdu` | `make cdu-views` | Buffers for hold repair |
+| `build/cdu/views/cdu_fill.txt` | `cdu` | `make cdu-views` | Filler and decap cells of both flavors |
+
+A team reads one level at one corner by setting `corner` and `mode` before sourcing its set-up script, for example `set corner ff; set mode func; source build/cdu/views/cdu_setup.tcl` in `sta`. The shift constraints hold `scan_en` at 1, and OpenSTA then passes no clock through the clock gates, so the gated registers are timed only after `unset_case_analysis [get_ports scan_en]`, as in sign-off's shift figures.
+
 ## Test
 
 ```
