@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 STAMP := $(PYTHON) flow/stamp.py
 
-.PHONY: all flow kit synth floorplan place abstract ci-flow ci-early check-flow check-slvt check-handoff check-floorplan early clean-flow FORCE
+.PHONY: all flow kit synth floorplan place abstract ci-flow ci-early check-flow check-slvt check-handoff vt-mix check-floorplan early clean-flow FORCE
 all: flow
 
 # ---------------------------------------------------------------- kit
@@ -203,6 +203,11 @@ check-flow:
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(BUILD)/flow/kit $(BUILD)/cdu_bank $(BUILD)/cdu
 
+# cells, area and leakage by threshold voltage, from each level's sign-off power report
+vt-mix:
+	for level in cdu_bank cdu; do echo "== $$level"; \
+	  $(PYTHON) scripts/vt_mix.py --power $(BUILD)/signoff/$$level/power/instances.tsv --kit $(BUILD)/flow/kit/lib || exit 1; done
+
 # the hand-off views of both levels read alone in plain OpenSTA, against sign-off's worst slack
 check-handoff:
 	sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
@@ -230,7 +235,7 @@ clean-flow:
 # Every level from a clean build to GDS and views, then the sign-off command at each level and
 # the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS ?= scan-sim flat-timing check-layout ir-flat four-state bench-extra check-slvt check-handoff
+OWN_CHECKS ?= scan-sim flat-timing check-layout ir-flat four-state four-state-resets bench-extra check-slvt check-handoff vt-mix
 
 own-checks:
 	@if [ -z "$(strip $(OWN_CHECKS))" ]; then echo "own-checks: no checks listed in OWN_CHECKS"; exit 1; fi
@@ -280,9 +285,13 @@ FORCE:
 
 # four-state simulation
 four-state:
-	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/four_state
+	$(PYTHON) scripts/four_state_sim.py --bench power_up --out $(BUILD)/four_state
 
-.PHONY: four-state
+# both resets, alone and together, in mid-traffic, with the units' state checked too
+four-state-resets:
+	$(PYTHON) scripts/four_state_sim.py --bench resets --out $(BUILD)/four_state_resets
+
+.PHONY: four-state four-state-resets
 
 # Bench tests outside the sign-off run list, which holds twelve runs at most
 BENCH_EXTRA := begin_burst

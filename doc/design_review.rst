@@ -263,3 +263,85 @@ interface, and the RTL is unchanged.
        such begins at full rate would need a second macro or a copy of the
        words in flops, and the RTL is left as it is.
      - test ``begin_burst`` (``make bench-extra``)
+
+Later benches, the hand-off views and the clock tree measurements found the
+following. Each is open unless its fix says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 10
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - B2
+     - Clearing after ``rst_n`` takes 261 ``clk`` cycles in simulation,
+       against the 260 of the interface. The count left out the top's
+       ``init_done`` register and the ports' ready registers.
+     - minor
+     - Fixed in the interface specification (section Resets), which now
+       gives 262 cycles, one more for a release taken an edge late. The
+       RTL is unchanged.
+     - ``make four-state-resets``
+   * - B3
+     - ``rst_n`` alone, asserted while the acknowledge of a register access
+       is crossing into ``reg_clk``, clears the access's result in ``clk``
+       before ``reg_clk`` captures it. ``reg_ack`` then rises with
+       ``reg_error`` and ``reg_rdata`` at their reset values, so a refused
+       access (a write to ``STATUS``, a read of an unused address) reads as
+       accepted, and the access is done again after the reset.
+     - serious
+     - Open. Keeping the result through the reset would return the
+       result of the access before the reset, but a refused write to
+       ``HASH_CTRL`` would then be done again after the reset while the
+       master sees it refused. A fix needs the register port's
+       ``reg_clk`` side to learn of the core reset, and the interface to
+       state what a master sees. The RTL stays frozen until that is
+       settled.
+     - ``make four-state-resets`` (fails)
+   * - V1
+     - The top's abstract blocks M6 over the whole die, so the tile's
+       router sees none of the M6 tracks that the partitions leave for the
+       network bus. The top's own router also uses some of them: 536 of 576
+       tracks are free over ``u_bank0``.
+     - moderate
+     - Open. The top's abstract needs the same M6 bands as the
+       partition's, and the top's router must keep off them.
+     - integration notes, section Outline and pins
+   * - V2
+     - The top's timing views give a ``min_clock_tree_path`` larger than
+       ``max_clock_tree_path`` (455.2 against 394.9 ps at SS), and the max
+       lies about 195 ps under the measured mean arrival, so a tile tool
+       that balances its tree from them clocks the block late.
+     - moderate
+     - Open. The integration notes give the measured insertion delay to
+       balance against.
+     - integration notes, section Clocks
+   * - V3
+     - Sign-off's power adds each SRAM's figure from the requirements to the
+       power that the SRAM models already carry, about 2.3 mW a macro at the
+       workload. The totals (19.5 mW a partition, 103.1 mW for the top) are
+       therefore higher than the requirements' SRAM figures alone give
+       (about 10.2 and 59.2 mW), and sign-off's IR check runs at that power.
+     - minor
+     - Open. ``make ir-flat`` uses the requirements' figures. Both totals
+       are given in the integration notes.
+     - integration notes, section Power
+   * - V4
+     - The flow's own shift-mode timing holds ``scan_en`` at 1, so OpenSTA
+       passes no clock through the clock gates and the gated registers
+       drop out. Its figures differ from sign-off's (the partition's SS
+       setup 8,971.3 against 8,858.8 ps).
+     - minor
+     - Open for the flow's report. The hand-off SDC generator and
+       ``make check-handoff`` take the mean arrival with ``scan_en`` free
+       and agree with sign-off.
+     - ``make check-handoff``
+   * - V5
+     - The kit has one set of extraction rules, so each level's SPEF is the
+       same at SS, TT and FF. Sign-off extracts its own corners.
+     - minor
+     - Listed in the integration notes, section Limits of the views.
+     - none

@@ -520,8 +520,8 @@ until the banks have cleared their memories after it, ``core_req_ready`` and
 ``task_commit_ready`` are 0 and ``core_verdict_valid`` and
 ``task_report_valid`` are 0. The first three edges are the synchronizer and
 the reset's distribution register. All four request ports and the commit
-port become ready on the same edge. Clearing takes 260
-``clk`` cycles at most. Requests and commits accepted before the reset are
+port become ready on the same edge. Clearing takes 262
+``clk`` cycles at most after ``rst_n`` rises. Requests and commits accepted before the reset are
 lost, and so are their verdicts and reports.
 
 From the third ``reg_clk`` edge after ``reg_rst_n`` falls, and while it

@@ -503,9 +503,12 @@ Initial sweep
 After reset each bank writes zero words into all four of its SRAMs, one set
 per cycle, and raises ``ready`` with the last write. The macros at the top need
 no sweep because their validity is held in flip-flops. The reset release takes
-four edges to reach the banks' registers (see Resets), and the sweep takes 256
-more, which gives the 260 cycles of the interface specification (section
-Resets). Until all four banks are ready, ``core_req_ready`` and
+four edges to reach the banks' registers (see Resets), the sweep takes 256
+more, and the top's ``init_done`` register and the ports' ready registers one
+edge each. That is 261 edges from the first edge after ``rst_n`` rises, and
+one more where the release is taken an edge late, which gives the 262 cycles
+of the interface specification (section Resets). The four-state simulation
+measures 261. Until all four banks are ready, ``core_req_ready`` and
 ``task_commit_ready`` stay 0, and ``STATUS`` shows the block as not
 initialised.
 
@@ -608,6 +611,69 @@ maximum delay that ignores clock latency, and waive only their hold check.
 These budgets leave little of the cycle inside the block, so each core and
 task port goes straight into or comes straight from a register, and
 ``core_req_ready`` does not depend on any input.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+Each level's ``clk`` and ``reg_clk`` trees are held to a skew and an insertion
+delay, which the layout check measures on the routed layout at SS and at FF.
+Arrivals are those of sign-off, with parasitics from the layout and the 5%
+derates, so that a sink's early arrival is its fastest and its late arrival
+its slowest rising edge.
+
+Skew is the latest late arrival less the earliest early arrival over the
+sinks that launch or capture data: the registers' clock pins, the SRAMs'
+clock pins and, at the top, the partitions. The port budgets count from the
+mean arrival at the registers, so a spread of 100 ps keeps every port
+register within about 50 ps of that reference. Clock gates are not sinks. A
+gate's clock pin leads its registers by the gate and its branch by design,
+and sign-off times its enable with the clock-gating checks.
+
+Insertion delay is the latest late arrival at any register of the level. A
+bound of 400 ps keeps the derate on the part of the tree that two registers
+do not share under 40 ps (2 x 5% x 400), the setup uncertainty.
+
+At the top, a partition's registers are reached through the top's tree to the
+partition's clock pin and then through the partition's own tree. The
+partition's timing view gives that inner latency as ``min_clock_tree_path``
+and ``max_clock_tree_path`` (run bank-16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register
+     - Latest register
+     - Midway
+   * - SS
+     - 178.9 ps
+     - 238.8 ps
+     - 208.9 ps
+   * - FF
+     - 105.6 ps
+     - 150.7 ps
+     - 128.1 ps
+
+The top counts it as follows:
+
+- For skew, each partition is one sink, at its clock pin's arrival plus the
+  midway latency. That is where the partition's registers lie on average, and
+  its own port budgets count from there. The spread inside a partition, 60 ps
+  at SS, is the partition's own skew, which its own check holds to 100 ps.
+- For insertion delay, each partition counts at its pin's late arrival plus
+  ``max_clock_tree_path``, its latest register. The bound stays 400 ps for the
+  whole hierarchy, because the derate acts on the whole path between a top
+  register and a partition register, the partition's part included.
+
+The second rule leaves the top 400 - 238.8 = 161 ps at SS to reach a
+partition's clock pin. The farthest pin, ``u_bank3``'s, lies 253 um from the
+``clk`` pin along the routing grid, and the top's registers must be balanced
+to the partitions' registers, because the crossbar exchanges data with every
+partition each cycle. A buffered clock wire on M5 to M7 took about 0.7 ps a
+um at SS on the routed top (run top-30), or 175 ps for that distance, so the
+bound cannot be met at SS with this floorplan and this partition. It is kept
+as it stands, and the miss is listed with its figure. At FF the top has
+400 - 150.7 = 249 ps for the same reach.
 
 Resets
 ------
@@ -897,6 +963,51 @@ depend on it, because four ports share each bank, and the workload run gave
 2,000 lookups per 1,000 cycles at both 4 and 8. Each entry holds 82 bits
 (write, non-speculative, tag, task, timestamp, line and epoch).
 
+Threshold-voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the partition's lookup loop and the top's core-clock units
+(ports, crossbar, task table and abort walker) in LVT, and everything else in
+RVT. Repair may swap a cell to its LVT twin where timing needs it. No SLVT cell
+is used. The table gives each level's placed standard cells by flavor, taps,
+fill and decap left out, with their leakage at TT from the sign-off power
+report of runs bank-16 and top-30 (``scripts/vt_mix.py``). The top's figures
+exclude the partitions, whose timing views carry no leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flavor
+     - Cells
+     - Cell area
+     - Leakage at TT
+   * - ``cdu_bank``
+     - LVT
+     - 2,721 (24.5%)
+     - 404.2 um2 (19.2%)
+     - 6.2 uW
+   * - ``cdu_bank``
+     - RVT
+     - 8,369 (75.5%)
+     - 1,705.9 um2 (80.8%)
+     - 1.7 uW
+   * - ``cdu``
+     - LVT
+     - 43,625 (76.9%)
+     - 6,291.6 um2 (83.2%)
+     - 64.5 uW
+   * - ``cdu``
+     - RVT
+     - 13,087 (23.1%)
+     - 1,266.3 um2 (16.8%)
+     - 2.3 uW
+
+LVT cells leak about 30 times as much as RVT cells of the same area here, so
+the top's logic leakage is almost all LVT. With four partitions the block's
+standard cells leak 98.5 uW at TT. The SRAM models add 128.9 uW each, a
+figure of the generated models rather than of real macros.
+
 Verification
 ------------
 
@@ -907,3 +1018,15 @@ the expected verdicts and reports, and the self-checking top-level testbench
 compares the RTL against it. The partition is tested where it stands, inside
 the top's testbench. Each finding of the design review has a testbench case
 or a run that covers it.
+
+A four-state simulation in Icarus starts every register and memory at X and
+checks that no control output is unknown after the power-up reset. A second
+one then asserts both resets 36 times in mid-traffic: ``rst_n`` alone,
+``reg_rst_n`` alone and both together, each at its minimum length and in every
+``reg_clk`` cycle of a register access. From the end of the power-up reset to
+the end of the run, no control output may be unknown, nor any valid, pointer,
+counter or state register of the units, nor the enable of a clock gate or an
+SRAM, because Icarus takes the else branch of an unknown condition and would
+hide them. A register whose next value Icarus makes known through a case
+default, such as the walker's state, can still hide a lost reset until a
+mid-traffic reset finds it busy.

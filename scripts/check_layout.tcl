@@ -25,11 +25,11 @@ set targets(cdu) {
     channel 12.0
 }
 
-# Clock targets (ps), from report_clock_latency over every sink of a clock, SRAMs and clock gates
-# included. Port budgets count from the mean arrival, so a spread of 100 ps keeps every port
-# register within about 50 ps of it. An insertion delay of 400 ps keeps the 5% OCV on the unshared
-# part of the tree under 40 ps (2 x 5% of 400). At the top the partitions' own trees sit inside
-# their timing views, so the top's tree is held to the same figures up to the partitions' pins.
+# Clock targets (ps), as the specification derives them (section Clock tree targets). Skew is
+# the latest late rise less the earliest early rise over the registers, the SRAMs and each
+# partition at its pin plus the midway latency inside it. Insertion delay is the latest late rise
+# at any register of the level, a partition's registers counted at its pin plus its view's
+# max_clock_tree_path. Clock gates are no sinks.
 set clock_targets {
     ss {skew 100 latency 400}
     ff {skew 100 latency 400}
@@ -166,20 +166,64 @@ set ::clock_tree_built 1
 read_sdc [need flow/$level/func.sdc]
 set_propagated_clock [all_clocks]
 array set clock_target [dict get $clock_targets $corner]
+
+# rise latency inside a partition, from its timing view
+proc inside_latency {cell side} {
+    foreach lib [get_libs *] {
+        if {[get_lib_cells -quiet "[get_name $lib]/$cell"] eq ""} continue
+        set handle [open [get_property $lib filename]]
+        set text [read $handle]
+        close $handle
+        if {![regexp "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\[^\"\]*\"(\[-0-9.eE+\]+)\"" $text -> value]} {
+            error "no ${side}_clock_tree_path rise in the view of $cell"
+        }
+        return $value
+    }
+    error "no timing view of $cell"
+}
+
+sta::worst_slack_cmd max
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {[string match ICG* $cell]} continue
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+            lassign $key clock
+            dict set sinks $clock [sta::get_full_name $pin] $side [sta::time_sta_ui $time]
+            dict set sinks $clock [sta::get_full_name $pin] cell $cell
+        }
+    }
+}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    sta::redirect_string_begin
-    report_clock_latency -clocks $clock -digits 1
-    set latency_text [sta::redirect_string_end]
-    set latency ""
-    set skew ""
-    foreach line [split $latency_text "\n"] {
-        if {$latency eq "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} { set latency $late }
-        if {$skew eq "" && [regexp {^\s*(-?[0-9.]+)\s+skew\s*$} $line -> value]} { set skew $value }
+    if {![dict exists $sinks $name]} { error "no sink of $name has a propagated arrival" }
+    set earliest ""
+    set latest ""
+    set insertion ""
+    set counts {}
+    dict for {pin sink} [dict get $sinks $name] {
+        if {![dict exists $sink min] || ![dict exists $sink max]} { error "$pin has no early or no late arrival" }
+        set early [dict get $sink min]
+        set late [dict get $sink max]
+        set deepest $late
+        if {[dict get $sink cell] eq $partition} {
+            set low [inside_latency $partition min]
+            set high [inside_latency $partition max]
+            set early [expr {$early + ($low + $high) / 2.0}]
+            set deepest [expr {$late + $high}]
+            set late [expr {$late + ($low + $high) / 2.0}]
+        }
+        if {$earliest eq "" || $early < $earliest} { set earliest $early }
+        if {$latest eq "" || $late > $latest} { set latest $late }
+        if {$insertion eq "" || $deepest > $insertion} { set insertion $deepest }
     }
-    if {$latency eq "" || $skew eq ""} { error "no latency reported for $name:\n$latency_text" }
+    set skew [format %.1f [expr {$latest - $earliest}]]
+    set insertion [format %.1f $insertion]
+    puts "check_layout: $name over [dict size [dict get $sinks $name]] sinks"
     row "$name skew ps" $skew "<= $clock_target(skew)" [expr {$skew <= $clock_target(skew)}]
-    row "$name insertion ps" $latency "<= $clock_target(latency)" [expr {$latency <= $clock_target(latency)}]
+    row "$name insertion ps" $insertion "<= $clock_target(latency)" [expr {$insertion <= $clock_target(latency)}]
 }
 
 # the geometry does not change with the corner

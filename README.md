@@ -27,6 +27,8 @@ Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures for `
 | Cells in `cdu` outside the partitions | 50,000 planned (corrected), limit 100,000, at most 150,000 logic cells | 49,665 synthesized (42,722 logic), 56,712 placed and routed | top-30 |
 | SRAM macros | 19 | 19 (4 per partition, 3 at the top) | bank-16, top-30 |
 | SLVT instances | none at any level | none in the 87 netlists, DEFs, GDS files, LEFs, Liberty views, databases and SPEFs of both levels | `make check-slvt` on bank-16 and top-30 |
+| Threshold-voltage mix, `cdu_bank` | recorded, RVT and LVT only | LVT 2,721 cells, 404.2 um2, 6.2 uW leakage at TT; RVT 8,369 cells, 1,705.9 um2, 1.7 uW | bank-16, `signoff run` power report, `scripts/vt_mix.py` |
+| Threshold-voltage mix, `cdu` without the partitions | recorded, RVT and LVT only | LVT 43,625 cells, 6,291.6 um2, 64.5 uW leakage at TT; RVT 13,087 cells, 1,266.3 um2, 2.3 uW | top-30, `signoff run` power report, `scripts/vt_mix.py` |
 | Static IR drop per rail | 3%, shared as 1% in a partition and 2% at the top | 0.31% in `cdu_bank`; at the top 2.55% on VDD and 2.74% on VSS by `signoff run` (open, a fault of the command); 1.64% and 1.63% for both levels together by `make ir-flat`, and at most 0.93% up to the partitions' straps | bank-16, top-30 |
 | Power | recorded | 19.5 mW per partition, 103.1 mW for the top with its partitions | bank-16, top-30, `signoff run` |
 | Partition utilization | about 50%, near square | 53.0% routed, 104.4 x 105.3 um die | bank-16 |
@@ -56,7 +58,7 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
-- The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation is short, does not assert a reset in mid-traffic, and Icarus takes the else branch of an unknown condition, so some unknowns can be hidden. The interface's latency bound for begins leaves out the cycles in which the abort walker's reads of the task table hold the begins back. No bench run has exceeded the bound, but no test aims at that case.
+- The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. It fails on design review finding B3: `rst_n` alone, asserted while a register access's acknowledge is crossing into `reg_clk`, makes `reg_ack` rise with the reset values of `reg_error` and `reg_rdata`, so a refused access reads as accepted (2 of 37 resets). The RTL is not changed for it yet. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy. The interface's latency bound for begins leaves out the cycles in which the abort walker's reads of the task table hold the begins back. No bench run has exceeded the bound, but no test aims at that case.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
 ## Hand-off views
@@ -121,7 +123,7 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` and `$PDK_ROOT/asap7`, a
 | `make place` | Floorplan, scan stitching and placement of both levels |
 | `make views` | Clock trees, routing, the timing ECO (buffer round and threshold-voltage swaps), GDS and the hand-off views of both levels (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
 | `make signoff` | A clean build of both levels, `signoff run` at each, and the own checks |
-| `make own-checks` | Scan shift simulation, flat timing, layout targets, the top's IR drop with the partitions placed in (`make ir-flat`), four-state simulation, the bench's extra test and the SLVT check |
+| `make own-checks` | Scan shift simulation, flat timing, layout targets, the top's IR drop with the partitions placed in (`make ir-flat`), both four-state simulations, the bench's extra tests, the SLVT check, the hand-off views against sign-off (`make check-handoff`) and the threshold-voltage mix (`make vt-mix`) |
 | `make power-sources` | The top's bump sources for the IR check, into `signoff/cdu_power_sources.toml` |
 | `make model` | The Murphi protocol models |
 | `make bench` | The top-level testbench runs through `signoff` |
