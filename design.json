@@ -32,7 +32,7 @@
   ],
   "bench": {
     "top": "cdu_tb",
-    "files": ["tb/cdu_tb.sv"],
+    "files": ["tb/cdu_reference.sv", "tb/cdu_tb.sv"],
     "inc": [],
     "data": ["tests/cases/directed.txt", "tests/cases/aborts.txt", "tests/cases/review.txt", "tests/cases/registers.txt",
              "tests/cases/sequential.txt", "tests/cases/sweeps.txt"],

@@ -37,6 +37,7 @@
       "rtl/cdu_abort_walker.sv",
       "rtl/cdu_reg_port.sv",
       "rtl/cdu.sv",
+      "tb/cdu_reference.sv",
       "tb/cdu_tb.sv"
     ],
     "instance": "dut.u_bank0",

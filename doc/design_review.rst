@@ -301,6 +301,49 @@ following. Each is open unless its fix says otherwise.
        state what a master sees. The RTL stays frozen until that is
        settled.
      - ``make four-state-resets`` (fails)
+   * - B4
+     - A begin that reuses the ID of an aborted child could be checked in the
+       same cycle as the walker read that child's task-table entry for its
+       old parent's walk. The walker then saw the new task with the old
+       parent field and aborted it as the old parent's child (random runs,
+       six of 100 seeds).
+     - serious
+     - Fixed in the RTL: the begins stop while the walker reads the task
+       table (``cdu_task_table``). The begin bound while the walker walks
+       is unchanged (B6).
+     - random runs, exact check
+   * - B5
+     - The crossbar left the task being walked out of the tasks that a
+       verdict names, where the interface (section Verdict) names a task
+       that is being aborted again. In seed 1, a write of task 1f at
+       timestamp 44 met a full line whose latest entry was a read of task 13
+       at timestamp 50, and got status 2 instead of status 3 naming task 13.
+     - serious
+     - Fixed in the RTL: the crossbar names every conflicting task.
+     - random runs, exact check
+   * - B6
+     - While the walker walks a task with children, its task-table reads
+       take turns with begins that name a parent, and a log overflow's table
+       read can come between its tries. The task table then takes one begin
+       in four cycles, and a begin with seven ahead came 31 cycles after
+       acceptance against the bound of 27 that the interface gave.
+     - moderate
+     - Fixed in the interface specification (section Verdict): each begin
+       ahead adds up to four cycles while the walker walks. The bench cannot
+       see when the walker walks, so every run but ``begin_burst`` allows
+       the four cycles.
+     - test ``walker_begins`` (``make bench-extra``)
+   * - B7
+     - A first touch of a line in an idle bank can take 18 cycles against
+       the interface's 12, when log overflows in the other banks hold the
+       log append, about four cycles each and up to three ahead of it. A
+       case with six tasks of eight lines in banks 1 to 3 reading their
+       ninth lines while port 0 reads a new line in bank 0 gives 39 verdicts
+       over the bound, each after 18 cycles.
+     - moderate
+     - Open. The interface needs a term for the log append, or the RTL a
+       faster append.
+     - test ``append_wait`` (``make bench-misses``, fails)
    * - V1
      - The top's abstract blocks M6 over the whole die, so the tile's
        router sees none of the M6 tracks that the partitions leave for the

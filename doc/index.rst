@@ -8,3 +8,4 @@ Conflict detection unit
    specification
    protocol_model
    design_review
+   integration

@@ -294,10 +294,15 @@ write whose bank has nothing else queued or in progress, and whose port has
 no verdict waiting, it is at most 12. Each lookup or probe that is ahead of
 the request in its bank adds at most two cycles, and each verdict waiting
 ahead of it at its port adds one. Requests refused at the port are not sent to
-a bank and have the same bound. Begins have it too, and each begin ahead of
-one at the task table adds at most two cycles. The task table takes the ports'
-begins in turn, so at most three begins from other ports go ahead of each
-begin from the same port.
+a bank and have the same bound. Begins have the same bound. Each begin ahead
+of one at the task table adds at most two cycles while the abort walker is idle
+(``STATUS`` walker busy is 0), and at most four while it walks an abort or a
+commit, because the walker's reads of the task table and the child list then
+take turns with the begins. The task table takes the ports' begins in turn, so
+at most three begins from other ports go ahead of each begin from the same
+port. For example, a begin with seven begins ahead of it has a bound of
+12 + 7 x 2 = 26 cycles with the walker idle and 12 + 7 x 4 = 40 cycles while
+it walks.
 
 Ordering rules
 --------------

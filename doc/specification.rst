@@ -356,9 +356,28 @@ requests refused at the port take 1, since they never enter a bank.
 A begin that names a parent reads and then writes the parent's child-list
 word through the macro's single port, so the task table takes one such begin
 every other cycle. When all four ports send them together, later begins wait
-their turn, and the interface adds two edges for each begin ahead at the task
-table. In the testbench's burst of 64 such begins, the last verdicts come 18
-edges after acceptance, each with two verdicts ahead of it at its port.
+their turn. In the testbench's burst of 64 such begins, with the walker idle,
+the last verdicts come 18 edges after acceptance, each with two verdicts
+ahead of it at its port.
+
+The abort walker shares the task table and the child list with the begins. A
+begin's table write goes before the walker's table read, and a log overflow's
+table read does too. While the walker reads the table, the begins stop, so
+that a begin that reuses the ID of a child being read is never seen with the
+old parent (design review B4). The walker reads the table once for every child
+of the task it walks, in a read and a wait cycle. With begins that name a
+parent on every port, each read then costs three cycles: one lost to the
+write of the begin before it, one to an overflow's read and one for the read
+itself. Only the wait cycle that follows takes a begin, so the task table
+takes one begin in four cycles instead of two. The walker's child-list read
+stops the begins until the list is free, which is at most three cycles, and
+its count read stops them for one. Each of these pauses lies between two begin
+checks and is never longer than the four cycles above, so every begin ahead
+adds at most four edges while the walker is busy, and the interface states
+that bound. The testbench's run ``walker_begins`` moves a burst of 48 begins
+from all four ports through a cascade of aborts whose tasks each list eight
+children, with and without eight log overflows at the same time, and checks
+that bound.
 
 The interface specification (section Verdict) bounds the latency at 12 edges
 for a request whose bank has nothing else queued or in progress and whose
@@ -545,6 +564,140 @@ top sees that the log is full, and a later access of the same task may already
 have merged into that entry. The top therefore marks the task pending and
 sends a rollback probe for that line before the request retires, and the
 verdict is log overflow.
+
+
+Counters and wrap-around
+------------------------
+
+The counters, pointers and phase bits below wrap in normal operation. None of
+them has a flag or saturates, and each one is cleared only by ``rst_n``. The
+three register counters are the only ones seen at the ports. The others are
+internal, and their wraps show at the ports only as the right verdicts and
+reports, so they are tested that way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Module
+     - Width
+     - Advanced by
+     - At the wrap
+   * - ``abort_count`` (``ABORT_COUNT``)
+     - ``cdu_reg_port``
+     - 32
+     - One for each abort report taken by the task unit
+     - Goes from FFFFFFFF to 0. A walk takes at least 10 cycles, so the
+       count wraps after about 54 s at the earliest.
+   * - ``commit_count`` (``COMMIT_COUNT``)
+     - ``cdu_reg_port``
+     - 32
+     - One for each commit report taken
+     - As ``ABORT_COUNT``. A commit walk takes at least 9 cycles, which gives
+       about 48 s.
+   * - ``conflict_count`` (``CONFLICT_COUNT``)
+     - ``cdu_reg_port``
+     - 32
+     - The number of ports, 0 to 4, whose verdict in that cycle has status 1
+       or 3
+     - Counts modulo 2^32. One cycle can carry it across the wrap by up to
+       four (FFFFFFFD + 4 = 1). It can wrap after 1.34 s.
+   * - ``epoch``
+     - ``cdu_abort_walker``
+     - 1
+     - Flips at the start of every walk, abort or commit
+     - Each request carries the bit, and the walk that flips it away from a
+       value drains that value's counter to zero before it goes on. A value
+       is therefore reused only with its counter empty.
+   * - ``read_pointer``, ``write_pointer``
+     - ``cdu_port``
+     - 3
+     - One for each verdict taken from or put into the port's verdict store
+     - Wrap from 7 to 0 in the store of eight places. The 4-bit
+       ``store_count`` tells a full store from an empty one.
+   * - ``write_pointer``, ``read_select``
+     - ``cdu_crossbar``
+     - 2, and one-hot of 4
+     - One for each verdict of the bank, and for each verdict leaving its
+       queue
+     - Wrap in the queue of four places per bank, with a 3-bit ``count``
+       beside them.
+   * - ``write_pointer``, ``read_pointer``
+     - ``cdu_bank_queue``
+     - One-hot of 8 (core ports), of 4 (probes)
+     - Push and pop of the bank's request and probe queues
+     - Rotate from the last entry to the first. Each entry has its own
+       occupied bit, and the credits keep a full queue from taking more.
+   * - ``begin_priority``, ``append_priority``
+     - ``cdu_task_table``
+     - 2
+     - Set to the winning port or bank plus one
+     - After port or bank 3 wins, 0 has the first turn.
+   * - ``priority_port`` (one per bank)
+     - ``cdu_crossbar``
+     - 2
+     - Set to the winning port plus one
+     - As above.
+   * - ``round_robin``
+     - ``cdu_bank_issue``
+     - 2
+     - Set to the winning port plus one
+     - As above.
+   * - ``sweep_set``
+     - ``cdu_bank_issue``
+     - 8
+     - One each cycle of the initial sweep
+     - Wraps from 255 to 0 on the edge that writes set 255 and ends the
+       sweep, then holds 0 until the next reset.
+   * - ``write_phase``
+     - ``cdu_bank_issue``
+     - 1
+     - Every cycle
+     - Alternates read and write cycles, starting with a read cycle after
+       reset.
+
+The other counters are bounded by the design and never wrap: the walker's
+``index`` (4 bits) runs from 0 to 8 over the log entries and again over the
+children. Only its low three bits address the log, and the last log read of a
+walk, at the index equal to the count, is not used, so at a count of 8 it may
+address entry 0 again. The per-task log and
+child counts (4 bits) stop at 8, where a ninth line is a log overflow and a
+ninth child is refused. ``live_count`` (9 bits) holds at most 256 tasks. The
+drain counters ``epoch_count`` (7 bits) hold the requests in flight, at most
+the 32 places that the ports reserve and a few still waiting for a log write
+or an overflow probe. The credits, the verdict places of the crossbar and the
+ports, and ``probes_out`` (6 bits, at most the 16 places of the four probe
+queues and the probes on their way) are bounded by the queues they count.
+
+Timestamps are never counted inside the CDU. They are compared as plain
+32-bit unsigned numbers, so 0 is the earliest timestamp and FFFFFFFF the
+latest, and a rollback at FFFFFFFF still aborts a reader with an equal
+timestamp. The CDU keeps no timestamp once a task's report is out, so the task
+unit may start its timestamps again from 0 when no task is live. It must not
+wrap them at any other time, because a new task would then be taken as
+earlier than every live task. No bench run covers such a restart. Request
+tags and task IDs are chosen outside the CDU and are only carried.
+
+The bench run ``wraps`` takes each of these across its wrap and checks the
+result at the ports. The register counters are set to FFFFFFFD to FFFFFFFF by
+the bench (only in the runs of ``make bench-extra``, because sign-off also
+runs the bench on netlists), and are then read before and after the wrap
+through the register port. One cycle with a conflict verdict on each of the
+four ports takes ``CONFLICT_COUNT`` across the wrap in one step. Forty-eight
+requests of one port spread over the four banks wrap the port's verdict store
+and every bank's verdict queue, 24 lookups from each port into one bank wrap
+that bank's request queues and round-robin pointers, and bursts of first
+touches and of begins wrap the pointers of the log append and the begin
+check. Two tasks of eight lines, one with eight children, send eight probes
+each into one bank and run the walker's index to 8. Four walks in a row, each
+with a read of its victim still in flight, take the epoch through 0 and 1
+twice, and a reset after records in sets 0 and 255 of both ways of every bank
+shows that the sweep clears set 255 before its count wraps. Each of these
+checks failed on a scratch copy of the RTL with that counter made to saturate
+or skip, except two: a saturating or skipping round-robin pointer of a bank's
+issue stage, and a saturating log-append pointer, went unseen, because the
+crossbar lets only four lookups of a port's requests into a bank at a time,
+which hides the bank's order at the ports.
 
 Clocks
 ------
@@ -1018,6 +1171,16 @@ the expected verdicts and reports, and the self-checking top-level testbench
 compares the RTL against it. The partition is tested where it stands, inside
 the top's testbench. Each finding of the design review has a testbench case
 or a run that covers it.
+
+The random runs are checked exactly by a reference model in the testbench
+that follows the Python model. The bench does not reach inside the design, so
+after the run the model searches each set for an order of its lookups and
+probes that the cycles of acceptance and verdict allow and that gives every
+verdict seen. Each task's fate is taken from its report, each walk's probes
+are placed after the report before it, and a task's log appends are taken in
+the order of its verdicts. The start of a walk cannot be seen at the ports,
+so a begin whose parent is being aborted may get either the running parent's
+outcome or status aborting.
 
 A four-state simulation in Icarus starts every register and memory at X and
 checks that no control output is unknown after the power-up reset. A second

@@ -13,6 +13,7 @@ Each vector line is one command of the bench, with numbers in hexadecimal:
   hold 1|0
   reg WRITE ADDRESS DATA RDATA ERROR RDATA_MASK
   counters
+  deposit ABORTS COMMITS CONFLICTS
 
 counters has the bench compare the status and counter registers with what
 it has seen at the ports since the last reset.
@@ -23,7 +24,9 @@ queued requests and waits for all verdicts. A commit with START 1xx is
 offered from the cycle after the report of task xx, and belongs before
 the sync that leads to that report. ALT_STATUS f means no alternative.
 wait waits for the reports listed since the last wait and then checks that no
-other report follows. hold 1 holds task_report_ready at 0.
+other report follows. hold 1 holds task_report_ready at 0. deposit sets the
+three counter registers, so that a case can take them across their wrap; only
+the bench runs outside sign-off can do it.
 """
 
 import argparse
@@ -121,6 +124,12 @@ class Vectors:
         for address in (STATUS, ABORT_COUNT, COMMIT_COUNT, CONFLICT_COUNT):
             self.reg_read(address, 0 if self.racy and address == CONFLICT_COUNT else 0xFFFFFFFF)
         self.lines.append("counters")
+
+    def deposit(self, aborts, commits, conflicts):
+        self.model.abort_count = aborts
+        self.model.commit_count = commits
+        self.model.conflict_count = conflicts
+        self.lines.append(f"deposit {aborts:x} {commits:x} {conflicts:x}")
 
     def end(self):
         self.wait()
@@ -1492,6 +1501,258 @@ def begin_burst(v):
     v.end()
 
 
+# Begins with and without a parent from all four ports while the walker
+# cascades an abort down a chain of parents. Every parent in the chain lists
+# eight children, so the walker reads the child list and then the task table
+# once per child, and begins lose the table and the child list to it. The
+# chain tasks have the lowest IDs, so the walker takes them before the other
+# children it marks. In some cases eight tasks overflow their logs during the
+# burst, and each overflow's table read, which goes before the walker's, makes
+# the walker wait once more and hold the begins for another cycle. The burst
+# is moved through one walk of the chain a cycle at a time.
+
+def walker_burst(v, name, start, mixed=False, overflow_lead=None):
+    aggressor = 0xFE
+    chain = [0x10 + number for number in range(4)]
+    burst_parents = [0x20 + number for number in range(6)]
+    overflowing = [0x60 + number for number in range(8)] if overflow_lead is not None else []
+    target = line(0, 0x10)
+    v.case(name)
+    begin_batch(v, [aggressor], 1)
+    begin_batch(v, burst_parents + overflowing, 100)
+    begin_batch(v, chain[:1], 50)
+    v.read(chain[0], 50, target)
+    for number, task in enumerate(overflowing):
+        for index in range(8):
+            v.req(task % 4, READ, task, 100, line(index % 4, 0x80 + 2 * number + index // 4))
+    v.sync()
+    child = 0x80
+    for number, parent in enumerate(chain):
+        children = [child + index for index in range(7 if number + 1 < len(chain) else 8)]
+        child += len(children)
+        if number + 1 < len(chain):
+            children.append(chain[number + 1])
+        begin_batch(v, children, 50, {task: parent for task in children})
+    v.req(3, NSWRITE, aggressor, 1, target)
+    for number, task in enumerate(overflowing):
+        v.req(3, READ, task, 100, line(number % 4, 0xC0 + number), start=start - overflow_lead)
+    for number in range(8 * len(burst_parents)):
+        port = number % 4
+        parent = None if mixed and port == 3 else burst_parents[number // 8]
+        v.req(port, BEGIN, 0x30 + number, 100, 0 if parent is None else 0x100 | parent, start=start)
+    v.sync()
+    v.wait()
+
+
+def walker_begins(v):
+    for start in range(8, 40):
+        walker_burst(v, f"walker_begins_parents_start{start}", start)
+    for start in range(8, 40, 2):
+        walker_burst(v, f"walker_begins_mixed_start{start}", start, mixed=True)
+    for start in range(8, 40):
+        walker_burst(v, f"walker_begins_overflow_start{start}", start, overflow_lead=4)
+    for start in range(8, 40, 2):
+        walker_burst(v, f"walker_begins_overflow_lead8_start{start}", start, overflow_lead=8)
+    v.end()
+
+
+# Counters, queue pointers, the drain epoch, the sweep and the walker's index
+# across their wrap, and timestamps at the top of their range.
+
+def counter_wraps(v):
+    # One abort and one conflict, then four conflicts on one edge, one per
+    # port and bank, then two commits.
+    v.case("wrap_counters")
+    aggressor = 0xF0
+    readers = [0x10 + bank for bank in range(4)]
+    begin_batch(v, [aggressor, 0x20, 0x21], 1)
+    begin_batch(v, [0x14] + readers, 100)
+    v.deposit(0xFFFFFFFE, 0xFFFFFFFF, 0xFFFFFFFD)
+    v.counters()
+    v.read(0x14, 100, line(0, 0x1F))
+    v.write(aggressor, 1, line(0, 0x1F))
+    v.wait()
+    v.counters()
+    for bank, task in enumerate(readers):
+        v.req(bank, READ, task, 100, line(bank, 0x20))
+    v.sync()
+    for bank in range(4):
+        v.req(bank, NSWRITE, aggressor, 1, line(bank, 0x20))
+    v.sync()
+    v.wait()
+    v.counters()
+    for task in (0x20, 0x21):
+        v.commit(task)
+        v.wait()
+        v.counters()
+    v.end()
+
+
+def timestamp_wraps(v):
+    # Timestamps are plain unsigned numbers: 0 is the earliest and FFFFFFFF
+    # the latest, and a rollback at FFFFFFFF still aborts an equal reader.
+    top = 0xFFFFFFFF
+    v.case("wrap_timestamps")
+    for task, timestamp in ((1, top), (2, top - 1), (3, 0), (4, top), (5, top)):
+        v.begin(task, timestamp)
+    v.read(1, top, line(0, 0x30))
+    v.write(3, 0, line(0, 0x30))
+    v.wait()
+    v.read(2, top - 1, line(1, 0x31))
+    v.write(4, top, line(1, 0x31))
+    v.write(4, top, line(2, 0x32))
+    v.read(5, top, line(2, 0x32))
+    v.step(3, NSREAD, 3, 0, line(2, 0x32))
+    v.write(3, 0, line(1, 0x31))
+    v.wait()
+    v.step(3, NSWRITE, 3, 0, line(2, 0x32))
+    v.end()
+
+
+def queue_wraps(v):
+    v.case("wrap_queues")
+    tasks = [0x40 + port for port in range(4)]
+    begin_batch(v, tasks, 100)
+
+    # one port over every bank: the port's verdict store, every bank's
+    # verdict queue and the request tags wrap. Every fifth request is a bad
+    # op, refused at the port, so that a stale verdict in the store differs
+    # from the one due.
+    for number in range(48):
+        op = 5 if number % 5 == 4 else NSREAD
+        v.req(0, op, tasks[0], 100, line(number % 4, 0x40 + number))
+    v.sync()
+
+    # every port into bank 0: the bank's request queues and the round-robin
+    # pointers of the crossbar and the bank wrap
+    for port, task in enumerate(tasks):
+        for number in range(24):
+            v.req(port, NSREAD, task, 100, line(0, 0x80 + 32 * (port % 2) + number, 1 + port // 2))
+    v.sync()
+
+    # First touches of ports 1 to 3 in banks 1 to 3 keep the log append
+    # busy, and port 0 sends one into the idle bank 0 meanwhile. Bank 0 gets
+    # its turn at the append only when the append's round-robin pointer wraps
+    # from bank 3 to bank 0, and the verdict must come within the bound of an
+    # idle bank.
+    for round_number, start in enumerate((5, 11)):
+        touching = [0x54 + 6 * round_number + number for number in range(6)]
+        begin_batch(v, touching, 100)
+        for number, task in enumerate(touching):
+            for index in range(8):
+                v.req(1 + number % 3, READ, task, 100,
+                      line(1 + (number + index) % 3, 0xC0 + 16 * round_number + 2 * number + index // 4))
+        v.req(0, READ, tasks[0], 100, line(0, 0xC0 + round_number), start=start)
+        v.sync()
+
+    # sixteen begins with a parent from every port at once: the begin
+    # round-robin pointer wraps
+    parents = [0x4C + number for number in range(8)]
+    begin_batch(v, parents, 100)
+    for child in range(0x80, 0xC0):
+        v.req(child % 4, BEGIN, child, 101, 0x100 | parents[(child - 0x80) // 8])
+    v.sync()
+
+    # eight rollback probes into each of banks 2 and 3: the probe queues wrap
+    # twice, and the walker's index runs to eight over the log and over the
+    # child list
+    earliest = 0x70
+    walked = [0x71, 0x72]
+    children = list(range(0x78, 0x80))
+    begin_batch(v, [earliest], 1)
+    begin_batch(v, walked, 200)
+    begin_batch(v, children, 200, {task: walked[0] for task in children})
+    walked_lines = {task: [line(2 + number, 0xE0 + index) for index in range(8)] for number, task in enumerate(walked)}
+    for number, task in enumerate(walked):
+        for target in walked_lines[task]:
+            v.req(1 + number, READ if number == 0 else WRITE, task, 200, target)
+    v.sync()
+    for task in walked:
+        v.write(earliest, 1, walked_lines[task][3])
+        v.wait()
+    for number, target in enumerate(walked_lines[walked[0]] + walked_lines[walked[1]]):
+        v.req(number % 4, NSWRITE, earliest, 1, target)
+    v.sync()
+    v.end()
+
+
+def epoch_wraps(v):
+    # Four walks in a row flip the drain epoch from 0 to 1 and back twice. In
+    # each, the victim's read of a new line waits in its bank behind eight
+    # lookups of the same port when the walk starts, so the walk must wait for
+    # it to retire and then roll it back. The checker's write finds any entry
+    # of the victim that the walk missed.
+    v.case("wrap_epoch")
+    aggressor = 0xA0
+    checker = 0xA1
+    filler = 0xA2
+    begin_batch(v, [aggressor, checker], 1)
+    begin_batch(v, [filler], 300)
+    for round_number in range(4):
+        victim = 0xB0 + round_number
+        begin_batch(v, [victim], 50)
+        first = line(0, 0xA0 + round_number)
+        late = line(1, 0xA0 + round_number)
+        v.read(victim, 50, first)
+        for number in range(8):
+            v.req(0, NSREAD, filler, 300, line(1, 0xB0 + number))
+        v.req(0, READ, victim, 50, late)
+        v.req(3, NSWRITE, aggressor, 1, first, start=6)
+        v.sync()
+        v.wait()
+        v.step(round_number % 4, WRITE, checker, 1, late)
+    v.end()
+
+
+def sweep_wraps(v):
+    # Records in the first and last set of both ways of every bank, then a
+    # reset: the sweep must clear set 255 before its count wraps to 0.
+    v.case("wrap_sweep")
+    readers = [0xC0 + bank for bank in range(4)]
+    begin_batch(v, readers, 100)
+    targets = {bank: [same_set(bank, index, way) for index in (0, 0xFF) for way in range(2)] for bank in range(4)}
+    for bank, task in enumerate(readers):
+        for target in targets[bank]:
+            v.req(bank, READ, task, 100, target)
+    v.sync()
+    v.reset()
+    begin_batch(v, [0xC8], 1)
+    for bank in range(4):
+        for target in targets[bank]:
+            v.req(bank, NSWRITE, 0xC8, 1, target)
+    v.sync()
+    v.end()
+
+
+def append_wait(v):
+    """A first touch of an idle bank while log overflows in the other banks
+    hold the log append (design review B7)."""
+    over = [0x61, 0x62, 0x63, 0x65, 0x66, 0x67]
+    for start in range(0, 40, 3):
+        for lead in (0, 2, 4, 6):
+            v.case(f"append_wait_s{start}_l{lead}")
+            begin_batch(v, [0x60] + over, 100)
+            for n, task in enumerate(over):
+                bank = 1 + n % 3
+                for k in range(8):
+                    v.req(task % 4, READ, task, 100, line(bank, 0x80 + 8 * n + k))
+            v.sync()
+            for n, task in enumerate(over):
+                bank = 1 + n % 3
+                v.req(task % 4, READ, task, 100, line(bank, 0xF0 + n), start=max(0, start - lead) + n // 3)
+            v.req(0, READ, 0x60, 100, line(0, 0x40), start=start)
+            v.sync()
+            v.wait()
+
+
+def wraps(v):
+    counter_wraps(v)
+    timestamp_wraps(v)
+    queue_wraps(v)
+    epoch_wraps(v)
+    sweep_wraps(v)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -1506,6 +1767,9 @@ def main():
         "sweeps": (victim_sweep, aborting_sweep, log_count_sweep, child_count_sweep, child_list_sweep, child_reuse_sweep,
                    commit_id_sweep, record_sweep),
         "begin_burst": (begin_burst,),
+        "walker_begins": (walker_begins,),
+        "wraps": (wraps,),
+        "append_wait": (append_wait,),
     }
     for name, builders in groups.items():
         vectors = Vectors(name)

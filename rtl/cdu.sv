@@ -392,8 +392,6 @@ module cdu (
     .reset(reset),
     .scan_en(scan_en),
     .epoch(epoch),
-    .walking(walking),
-    .walk_task(walk_task),
     .port_lookup(head_lookup),
     .port_running(head_running),
     .port_bank(head_bank),

@@ -15,8 +15,6 @@ module cdu_crossbar
   input  logic              reset,
   input  logic              scan_en,
   input  logic              epoch,
-  input  logic              walking,
-  input  logic [7:0]        walk_task,
 
   // port heads
   input  logic [3:0]        port_lookup,
@@ -314,8 +312,8 @@ module cdu_crossbar
     logic [ENTRY_WIDTH-1:0]                    head;
     logic                                            head_valid;
 
-    // The task being walked is already aborting or committing, so it is not
-    // named. Only that one task can still have entries while not running.
+    // Every conflicting task is named, the one being walked too, so that an
+    // earlier task learns of a write that is still to be rolled back.
     logic [2:0]  named;
     logic [7:0]  victim [3];
     logic [7:0]  lowest;
@@ -325,7 +323,7 @@ module cdu_crossbar
     always_comb begin
       for (int k = 0; k < 3; k++) begin
         victim[k] = bank_victim_task[b][8 * k +: 8];
-        named[k] = bank_victim_valid[b][k] && !(walking && victim[k] == walk_task);
+        named[k] = bank_victim_valid[b][k];
       end
       if (named[0] && (!named[1] || victim[0] < victim[1]) && (!named[2] || victim[0] < victim[2])) begin
         lowest = victim[0];

@@ -119,12 +119,11 @@ module cdu_task_table (
   logic [1:0]  begin_choice;
   logic [1:0]  begin_priority;
 
-  // A walker table read that had to wait stops the begins for a cycle, so
-  // neither side waits long. A begin with a parent also waits one cycle
-  // behind another one, whose child-list write would meet its child-list read.
-  logic walker_table_waited;
-
-  assign begin_check = begin_valid && !(walker_table_read && walker_table_waited) && !walker_child_read &&
+  // A walker table read stops the begins, so that a begin that reuses the ID
+  // of a child being read is never seen with the old parent. A begin with a
+  // parent also waits one cycle behind another one, whose child-list write
+  // would meet its child-list read.
+  assign begin_check = begin_valid && !walker_table_read && !walker_child_read &&
                        !walker_count_read && !(write_valid && write_append && begin_has_parent);
   assign begin_load = port_begin != 4'd0 && (!begin_valid || begin_check);
 
@@ -164,9 +163,7 @@ module cdu_task_table (
     if (reset) begin
       begin_valid <= 1'b0;
       begin_priority <= 2'd0;
-      walker_table_waited <= 1'b0;
     end else begin
-      walker_table_waited <= walker_table_read & !walker_table_grant;
       begin_valid <= begin_load | (begin_valid & !begin_check);
       if (begin_load) begin
         begin_priority <= begin_choice + 2'd1;

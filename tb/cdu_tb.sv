@@ -7,7 +7,7 @@ module cdu_tb;
   localparam int TASKS = 256;
   localparam int RANDOM_TASKS = 32;
   localparam int RESET_CYCLES = 8;
-  localparam int CLEAR_LIMIT = 270;
+  localparam int CLEAR_LIMIT = 262;
   localparam int REG_ACCESS_LIMIT = 12;
   localparam int VERDICT_LIMIT = 12;
   localparam int QUIET_CYCLES = 48;
@@ -148,6 +148,7 @@ module cdu_tb;
     longint begins_done;
     longint own_begins;
     bit aborted_while_waiting;
+    int reference_id;
   } request_t;
 
   request_t send_queue[PORTS][$];
@@ -211,11 +212,22 @@ module cdu_tb;
   int bank_order[PORTS][4];
   int worst_latency = 0;
   int worst_uncontended = 0;
+  // The bench cannot see when the walker runs, so only begin_burst, which
+  // has no walk, holds each begin ahead to two cycles.
+  int begin_step = 4;
+  int worst_begin = 0;
+  string worst_begin_note = "";
+  int begin_margin = 1000;
+  string begin_margin_note = "";
 
   // mode of the traffic generator in the monitor
   typedef enum {GENERATE_NONE, GENERATE_RANDOM, GENERATE_WORKLOAD} generate_t;
   generate_t generate_mode = GENERATE_NONE;
   bit generate_stop = 1'b0;
+
+  // trace for the reference model of the random test
+  cdu_reference::reference_model reference = new();
+  bit reference_on = 1'b0;
 
   // Every failure counts; the first three of each kind are printed in full.
 
@@ -333,6 +345,7 @@ module cdu_tb;
   int phase_accesses[RANDOM_TASKS];
   int phase_limit[RANDOM_TASKS];
   int naming_outstanding[TASKS];
+  int begins_naming[TASKS];
   longint next_timestamp = 1;
   longint committed_timestamp = 0;
   logic [36:0] random_lines[24];
@@ -417,7 +430,8 @@ module cdu_tb;
         parent = -1;
         if ($urandom_range(2) == 0) begin
           parent = $urandom_range(RANDOM_TASKS - 1);
-          if (phase[parent] != TASK_ACTIVE || parent == id) parent = -1;
+          // One begin per parent at a time, so that its child count is not raced.
+          if (phase[parent] != TASK_ACTIVE || parent == id || begins_naming[parent] != 0) parent = -1;
         end
         // A begin is never earlier than its parent or than any task whose
         // commit has been offered.
@@ -430,6 +444,7 @@ module cdu_tb;
         phase_limit[id] = 2 + $urandom_range(12);
         naming_outstanding[id]++;
         if (parent >= 0) naming_outstanding[parent]++;
+        if (parent >= 0) begins_naming[parent]++;
         push_request(port, OP_BEGIN, tag, 8'(id), phase_timestamp[id],
                      parent >= 0 ? 37'(9'h100 | parent) : 37'(0));
       end else if (phase[id] == TASK_ACTIVE && phase_accesses[id] < phase_limit[id]) begin
@@ -517,6 +532,9 @@ module cdu_tb;
     if (request.op == OP_BEGIN && request.line[8] && naming_outstanding[request.line[7:0]] > 0) begin
       naming_outstanding[request.line[7:0]]--;
     end
+    if (request.op == OP_BEGIN && request.line[8] && begins_naming[request.line[7:0]] > 0) begin
+      begins_naming[request.line[7:0]]--;
+    end
     if (id >= RANDOM_TASKS) return;
     if (request.op == OP_BEGIN && phase[id] == TASK_BEGIN_SENT) begin
       if (status == GRANTED) phase[id] = TASK_ACTIVE;
@@ -585,6 +603,7 @@ module cdu_tb;
         end
         request = outstanding[port][tag];
         outstanding_valid[port][tag] = 1'b0;
+        if (request.reference_id >= 0) reference.verdict(request.reference_id, int'(status), int'(other), int'(cycle));
         latency = int'(cycle - 1 - request.accept_cycle);
         if (latency > worst_latency) worst_latency = latency;
         problem = check_legal(request, status, other);
@@ -611,10 +630,21 @@ module cdu_tb;
           if (fair_bound < bound) bound = fair_bound;
         end else if (request.op == OP_BEGIN) begin
           // The task table takes the ports' begins in turn, so at most three
-          // begins of other ports go ahead of each begin of this port.
+          // begins of other ports go ahead of each begin of this port. Each
+          // one ahead costs up to four cycles while the walker reads the task
+          // table and child list, and two while it is idle.
           begins_ahead = int'(begins_accepted - request.begins_done - 1);
           if (4 * request.own_begins + 3 < begins_ahead) begins_ahead = int'(4 * request.own_begins + 3);
-          bound = VERDICT_LIMIT + port_extra + 2 * begins_ahead;
+          bound = VERDICT_LIMIT + port_extra + begin_step * begins_ahead;
+          if (latency > worst_begin) begin
+            worst_begin = latency;
+            worst_begin_note = $sformatf("bound %0d, %0d begins ahead, case %s", bound, begins_ahead, case_name);
+          end
+          if (bound - latency < begin_margin) begin
+            begin_margin = bound - latency;
+            begin_margin_note = $sformatf("latency %0d, bound %0d, %0d begins ahead, case %s", latency, bound,
+                                          begins_ahead, case_name);
+          end
         end else begin
           bound = VERDICT_LIMIT + port_extra;
         end
@@ -737,11 +767,13 @@ module cdu_tb;
         else commit_reports++;
         received_reports.push_back(report_key(kind, report_task));
         if (report_task < RANDOM_TASKS) phase[report_task] = TASK_IDLE;
+        if (reference_on) reference.report(int'(kind), int'(report_task), int'(cycle));
       end
 
       // commits
       if (task_commit_valid && task_commit_ready) begin
         void'(commit_queue.pop_front());
+        if (reference_on) reference.commit(int'(task_commit_id), int'(cycle));
       end
 
       // traffic generators
@@ -773,6 +805,11 @@ module cdu_tb;
           port_bank_accepted[port][request.bank]++;
         end
         request.bank_accepted = bank_accepted[request.bank];
+        request.reference_id = -1;
+        if (reference_on) begin
+          request.reference_id = reference.accept(port, int'(request.tag), int'(request.op), int'(request.task_id),
+                                                  request.timestamp, request.line, request.bank, int'(cycle));
+        end
         if (outstanding_valid[port][request.tag]) fail($sformatf("bench reused tag %h on port %0d", request.tag, port));
         outstanding[port][request.tag] = request;
         outstanding_valid[port][request.tag] = 1'b1;
@@ -819,6 +856,7 @@ module cdu_tb;
       commits_offered[id] = 0;
       report_event[id] = 1'b0;
       naming_outstanding[id] = 0;
+      begins_naming[id] = 0;
       task_lines[id].delete();
     end
     for (int id = 0; id < random_count; id++) begin
@@ -918,6 +956,23 @@ module cdu_tb;
     reg_check(1'b0, 4'd2, 0, 32'(abort_reports), 1'b0, 32'hFFFF_FFFF);
     reg_check(1'b0, 4'd3, 0, 32'(commit_reports), 1'b0, 32'hFFFF_FFFF);
     reg_check(1'b0, 4'd4, 0, 32'(conflict_verdicts), 1'b0, 32'hFFFF_FFFF);
+  endtask
+
+  // Sets the three counter registers between two clock edges, with the bench's
+  // own counts. Only scripts/bench_run.py defines CDU_BENCH_DEPOSIT, because
+  // the sign-off runs also simulate netlists, which have no such registers.
+  task automatic deposit_counters(input logic [31:0] aborts, input logic [31:0] commits, input logic [31:0] conflicts);
+`ifdef CDU_BENCH_DEPOSIT
+    @(negedge clk);
+    dut.u_reg_port.abort_count = aborts;
+    dut.u_reg_port.commit_count = commits;
+    dut.u_reg_port.conflict_count = conflicts;
+    abort_reports = aborts;
+    commit_reports = commits;
+    conflict_verdicts = conflicts;
+`else
+    fail($sformatf("counter deposit of %h %h %h needs CDU_BENCH_DEPOSIT", aborts, commits, conflicts));
+`endif
   endtask
 
   // waiting
@@ -1069,6 +1124,10 @@ module cdu_tb;
         hold_reports = field[0] != 0;
       end else if (word == "counters") begin
         check_counters();
+      end else if (word == "deposit") begin
+        count = $sscanf(text, "deposit %h %h %h", field[0], field[1], field[2]);
+        if (count != 3) fail({"unparsed vector line: ", text});
+        deposit_counters(field[0][31:0], field[1][31:0], field[2][31:0]);
       end else if (word == "reg") begin
         count = $sscanf(text, "reg %h %h %h %h %h %h", field[0], field[1], field[2], field[3], field[4], field[5]);
         if (count != 6) fail({"unparsed vector line: ", text});
@@ -1227,6 +1286,7 @@ module cdu_tb;
     logic error;
     random_lines_init();
     core_reset(RESET_CYCLES);
+    reference_on = 1'b1;
     fork
       random_traffic(6000);
       begin
@@ -1247,6 +1307,15 @@ module cdu_tb;
     $display("BENCH random: %0d verdicts, %0d conflicts, %0d aborts, %0d commits", verdicts_seen, conflict_verdicts,
              abort_reports, commit_reports);
     if (abort_reports == 0 || commit_reports == 0 || conflict_verdicts == 0) fail("random traffic too weak");
+
+    // every verdict and report against the reference model
+    reference_on = 1'b0;
+    reference.check();
+    foreach (reference.failures[i]) fail({"reference model, ", reference.failures[i]});
+    $display("BENCH random: %0d lookups, %0d begins and %0d reports checked against the reference model",
+             reference.verdicts_checked, reference.begins_checked, reference.reports_checked);
+    $display("BENCH random: the order was left open after %0d of them, with at most %0d orders held for one set",
+             reference.free_outcomes, reference.most_states);
     check_counters();
   endtask
 
@@ -1489,6 +1558,14 @@ module cdu_tb;
     end
   endtask
 
+  // begins held by the walker
+
+  task automatic run_walker_begins();
+    run_vectors("walker_begins");
+    $display("BENCH worst begin latency %0d cycles (%s)", worst_begin, worst_begin_note);
+    $display("BENCH smallest margin of a begin to its bound %0d cycles (%s)", begin_margin, begin_margin_note);
+  endtask
+
   // watchdog and main sequence
 
   initial begin
@@ -1514,7 +1591,11 @@ module cdu_tb;
     reg_rst_n <= 1'b1;
     case_name = test_name;
     case (test_name)
-      "directed", "aborts", "review", "sequential", "sweeps", "begin_burst": run_vectors(test_name);
+      "directed", "aborts", "review", "sequential", "sweeps": run_vectors(test_name);
+      "begin_burst": begin
+        begin_step = 2;
+        run_vectors(test_name);
+      end
       "registers": begin
         run_vectors(test_name);
         case_name = "hash_refused_in_flight";
@@ -1527,6 +1608,8 @@ module cdu_tb;
       "random": run_random();
       "core_resets": run_core_resets();
       "reg_resets": run_reg_resets();
+      "walker_begins": run_walker_begins();
+      "wraps", "append_wait": run_vectors(test_name);
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk);

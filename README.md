@@ -44,7 +44,7 @@ Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures for `
 
 ## RTL freeze
 
-The RTL is frozen at commit 0edcb94, the last commit that changed `rtl/`. The bench reaches 99.9% of its lines and 99.0% of its branches, and both levels pass the mutant bars. From here on an RTL change needs a reason from a report, the design review or a failing test, and CI checks coverage on every change. Finding B1 of the design review, a burst of begins that name a parent, was fixed in the interface specification (section Verdict) and not in the RTL. The child list's single port takes one such begin every other cycle, so the interface now adds two cycles for each begin ahead at the task table. Test `begin_burst` checks that bound. It runs outside `signoff run`, whose list of twelve bench runs is full, with `make bench-extra` in CI and in `make signoff`.
+The RTL was frozen at commit 0edcb94. Two faults that the exact check of the random runs found, design review findings B4 and B5, were then fixed in the task table and the crossbar, both at the top. The partition's RTL is unchanged. Runs bank-16 and top-30, whose figures this README gives, were built from the RTL before that fix, and the top has not been rebuilt with it yet. The bench reaches 99.9% of its lines and 99.0% of its branches, and both levels pass the mutant bars. From here on an RTL change needs a reason from a report, the design review or a failing test, and CI checks coverage on every change. Finding B1 of the design review, a burst of begins that name a parent, was fixed in the interface specification (section Verdict) and not in the RTL. The child list's single port takes one such begin every other cycle, so the interface now adds two cycles for each begin ahead at the task table. Test `begin_burst` checks that bound. It runs outside `signoff run`, whose list of twelve bench runs is full, with `make bench-extra` in CI and in `make signoff`.
 
 ## Open items
 
@@ -58,7 +58,7 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
-- The bench's random runs judge only the legality of each outcome; exact checking of random traffic comes from the `sequential` run. Counter wrap-around is not tested. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. It fails on design review finding B3: `rst_n` alone, asserted while a register access's acknowledge is crossing into `reg_clk`, makes `reg_ack` rise with the reset values of `reg_error` and `reg_rdata`, so a refused access reads as accepted (2 of 37 resets). The RTL is not changed for it yet. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy. The interface's latency bound for begins leaves out the cycles in which the abort walker's reads of the task table hold the begins back. No bench run has exceeded the bound, but no test aims at that case.
+- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The runs `core_resets` and `reg_resets` and the register traffic are still judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Design review B7, a first touch that waits behind log overflows in other banks for up to 18 cycles against 12, is open. Its test `append_wait` runs with `make bench-misses` in `make signoff` and fails with 39 verdicts over the bound. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. It fails on design review finding B3: `rst_n` alone, asserted while a register access's acknowledge is crossing into `reg_clk`, makes `reg_ack` rise with the reset values of `reg_error` and `reg_rdata`, so a refused access reads as accepted (2 of 37 resets). The RTL is not changed for it yet. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
 ## Hand-off views
