@@ -62,7 +62,7 @@ proc cts_top_after {} {
         $feed_net setSigType CLOCK
         lassign [cts_top_buffer_terms $feed] input feed_output
         $feed_output connect $feed_net
-        set relay [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_top_feed_buffer] ${buffer_name}_relay]
+        set relay [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_top_relay_buffer] ${buffer_name}_relay]
         set relay_net [odb::dbNet_create $block ${buffer_name}_relay_net]
         $relay_net setSigType CLOCK
         lassign [cts_top_buffer_terms $relay] relay_input relay_output
@@ -133,6 +133,9 @@ proc cts_top_after {} {
 }
 
 set ::cts_top_feed_buffer BUFx4_ASAP7_75t_L
+# The relay drives the long half of the wire. A BUFx4 there left the log SRAM's clock 110 ps
+# earlier on the routed top than the tree's estimate (run top-30), so the relay is a BUFx12.
+set ::cts_top_relay_buffer BUFx12_ASAP7_75t_L
 set ::cts_top_delay_buffer BUFx4_ASAP7_75t_L
 
 # The feed buffer stands beside the driver of the net that it taps (or the port's first load),

@@ -1,0 +1,168 @@
+Clock tree of the top against its targets
+=========================================
+
+The layout check now measures the targets as the specification derives them
+(section Clock tree targets). On the routed top of run top-30 it gives:
+
+.. code-block:: text
+
+   level     corner item                  measured   target  result
+   cdu_bank  ss     clk skew ps              84.4    <= 100  pass
+   cdu_bank  ss     clk insertion ps        274.9    <= 400  pass
+   cdu_bank  ff     clk skew ps              59.3    <= 100  pass
+   cdu_bank  ff     clk insertion ps        167.9    <= 400  pass
+   cdu       ss     clk skew ps             194.8    <= 100  FAIL
+   cdu       ss     clk insertion ps        680.9    <= 400  FAIL
+   cdu       ff     clk skew ps             121.4    <= 100  FAIL
+   cdu       ff     clk insertion ps        420.8    <= 400  FAIL
+
+Where the latency goes
+----------------------
+
+We broke the top's latency down by sink group at SS on the routed top-30
+(arrivals midway between early and late, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Earliest
+     - Mean
+     - Latest
+   * - Ungated registers
+     - 3,512
+     - 572.5
+     - 593.8
+     - 613.1
+   * - Registers behind the 75 clock gates
+     - 3,328
+     - 555.5
+     - 584.8
+     - 605.7
+   * - SRAM clock pins
+     - 3
+     - 484.9
+     - 547.4
+     - 583.1
+   * - Partitions, pin plus midway latency inside
+     - 4
+     - 588.3
+     - 606.7
+     - 626.7
+
+The registers themselves lie within 58 ps of each other. The skew comes from
+three causes:
+
+- The log SRAM's clock arrives 110 ps before the registers. The tree stage
+  estimated 595.5 ps for it, with its buffer hung on a net 230 um away
+  through a BUFx4 feed and a BUFx4 relay. Routed, that wire came out much
+  faster than the tree's M5 estimate.
+- The partitions' pins arrive 379 to 418 ps, where the tree stage estimated
+  390 to 403 ps, for the same reason, so ``u_bank2``'s registers come 33 ps
+  after the mean.
+- The derates alone add about a tenth of the insertion delay to the skew
+  (1.05 x late less 0.95 x early), 60 ps at 600 ps.
+
+The insertion delay is long because every register is padded. A typical
+ungated register's clock passes 18 buffers: the root buffer, five delay
+buffers that the tree builder put ahead of the ungated tree to meet its
+estimate of the gated branches (176 ps), the tree's own five levels, and
+three to four more delay buffers that the balancing step adds up to the 98th
+percentile of the leaves. Without that padding the ungated tree reaches its
+registers in about 300 ps at SS, but the partitions' registers cannot come
+before their pin's arrival plus 209 ps, and the clock gates' registers come
+about 220 ps after the gate's own leaf, because each gate hangs on a leaf of
+the ungated tree and drives a tree of its own.
+
+Attempts
+--------
+
+Each attempt was judged at the tree stage on placement parasitics. The
+figures use the layout check's definition, computed in the tree session. The
+baseline is top-30's tree database measured the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew SS
+     - Insertion SS
+     - Skew FF
+     - Insertion FF
+     - Delay buffers
+   * - top-30 (baseline)
+     - 122.7
+     - 681.0
+     - 106.4
+     - 435.3
+     - 1,085
+   * - 1: no builder delay buffers, late gates hung higher, strong feeds
+     - 183.4
+     - 603.9
+     - 112.5
+     - 373.1
+     - 694
+   * - 1b: as 1, small feeds and strong relays
+     - 229.0
+     - 670.6
+     - 138.2
+     - 412.5
+     - 921
+
+Attempt 1 took the tree builder's latency balancing out
+(``-no_insertion_delay``), hung each clock gate whose registers came more
+than 15 ps late on an earlier net of the ungated tree by a feed and a relay
+buffer, and fed the partitions' pins with the strongest buffer. The ungated
+registers came to 452 to 480 ps, 125 ps earlier, but 18 of the 38 gates that
+were hung higher stayed more than 15 ps over the target, and the ports'
+16-register store gates ended 90 ps after the ungated registers. The feeds of the partitions, strong buffers on the trunk's
+nets, slowed everything below those nets after the balancing had measured
+them. With small feeds (1b) fewer gates could be moved and the spread grew.
+Neither attempt went on to global routing.
+
+Attempt 2 keeps top-30's tree and takes on the largest cause at routing, the
+long macro feeds whose routed delay differs from the tree's estimate: the
+relay that drives the long half of each macro's clock wire is a BUFx12 in
+place of a BUFx4. Its tree stage before repair is within 1 ps of top-30's
+(setup -169.0 against -168.2 ps, hold at FF -71.1 against -70.3 ps).
+
+Judged at global route, on the router's parasitics estimate for the same
+placement (top-30's tree against attempt 2, run t2 of the tree and global
+route only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-30
+     - Attempt 2
+   * - Setup at SS
+     - +10.9 ps
+     - +24.3 ps
+   * - Hold at SS and FF
+     - -7.0 and -5.7 ps
+     - -3.5 and -4.9 ps
+   * - SRAM clock pins at SS
+     - 244.9 to 348.0 ps
+     - 328.5 to 441.0 ps
+   * - Registers at SS
+     - 397.0 to 510.6 ps
+     - 380.0 to 488.0 ps
+   * - Skew at SS and FF
+     - 312.8 and 179.5 ps
+     - 209.9 and 118.5 ps
+   * - Insertion at SS and FF
+     - 565.0 and 322.4 ps
+     - 533.9 and 317.0 ps
+   * - Hold buffers at the tree stage
+     - 3,775
+     - 3,652
+
+The global router's estimate puts every arrival lower than extraction does,
+so only the comparison counts here. The strong relay brings the SRAMs' clocks
+90 ps closer to the registers, and the partitions 10 to 30 ps, and the tree
+stage is otherwise unchanged. Attempt 2 is taken into the flow. Both targets
+stay missed by this estimate, the skew by the register spread and the
+derates, and the insertion by the partitions' inner latency, so the routed
+result of the next clean run decides what stands in ``signoff/pending``.
