@@ -542,6 +542,17 @@ is an estimate.
      - 0 (DRC), 0 (router)
      - 56,712
      - 58.8%
+   * - top-31 (18:30, 2026-12-25)
+     - 3_place.odb of top-30, its tree with BUFx12 relays on the macros' clock feeds (5936ad9); tree and global route only
+     - ``cdu``
+     - global route
+     - +24.3
+     - 0
+     - -4.9
+     - 0
+     - not run
+     - 56,084
+     - not measured
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -594,6 +605,13 @@ Records
 * ``release_clean_eco.rst``: a clean ``make signoff`` from a fresh clone of
   49d3b77 with the ECO's slew and swap steps (runs bank-16 and top-30), and
   the top's first recorded figures.
+* ``limits_outline.rst``: the corrected cell limits and the outline goals,
+  checked on bank-16 and top-30.
+* ``top_clock_tree.rst``: the top's clock latency by sink group on top-30,
+  the clock tree reworks judged at the tree stage, and the relay change
+  judged at global route (run top-31).
+* ``handoff_views.rst``: the standalone hand-off constraints of bank-16 and
+  top-30 against sign-off.
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 each level (the partition's and, from top-30, the top's), against which the sign-off check ``record`` compares later runs.
