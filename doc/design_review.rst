@@ -344,6 +344,17 @@ following. Each is open unless its fix says otherwise.
      - Open. The interface needs a term for the log append, or the RTL a
        faster append.
      - test ``append_wait`` (``make bench-misses``, fails)
+   * - B8
+     - The crossbar lets at most four lookups into a bank at a time, its
+       verdict queue's depth, so a bank's request queues never hold more
+       than four entries in all. The most seen was two under the workload and
+       three in random run 1. A ``REQ_QUEUE_DEPTH`` of 8 therefore adds
+       area and nothing else, and the same limit hides a bank's issue order
+       at the ports (see test ``wraps``).
+     - minor
+     - Open. A depth of 4 would shrink the partition. The partition is
+       signed off at 8 and is left as it is.
+     - none
    * - V1
      - The top's abstract blocks M6 over the whole die, so the tile's
        router sees none of the M6 tracks that the partitions leave for the
