@@ -553,6 +553,28 @@ is an estimate.
      - not run
      - 56,084
      - not measured
+   * - bank-17 (18:49, 2026-12-25)
+     - ``make signoff THREADS=12`` from a fresh clone of 5936ad9
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,090
+     - 53.0%
+   * - top-32 (21:35, 2026-12-25)
+     - the same ``make signoff`` as bank-17, with the fix of B4 and B5 and the BUFx12 relays
+     - ``cdu``
+     - GDS, ``signoff run`` FAIL (slack; IR and record open)
+     - -11.4
+     - -23.6
+     - -5.8
+     - 0
+     - 0 (DRC), 0 (router)
+     - 56,524
+     - 58.7%
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -612,6 +634,8 @@ Records
   judged at global route (run top-31).
 * ``handoff_views.rst``: the standalone hand-off constraints of bank-16 and
   top-30 against sign-off.
+* ``release_fixes.rst``: a clean ``make signoff`` after the fix of design
+  review B4 and B5 (runs bank-17 and top-32), whose top misses timing.
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 each level (the partition's and, from top-30, the top's), against which the sign-off check ``record`` compares later runs.

@@ -4,7 +4,7 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 ![Routed top level of cdu, run top-30 (grey: the four partitions and three SRAMs; orange LVT and blue RVT cells)](runs/cdu_routed.png)
 
-The design is not signed off yet. `make signoff` builds both levels to GDS and views from a fresh clone, and runs bank-16 and top-30 did so at commit 49d3b77 without a stop. The partition `cdu_bank` gives SIGNOFF PASS. The top `cdu` gives SIGNOFF OPEN with 29 checks passed and none failed. It meets setup by +13.7 ps at the slow corner and hold by +5.1 ps at the fast corner, has no slew or capacitance miss, no routing or DRC marker and no wire above M7, and LVS, the bench, gate-level simulation, the clock checks and the level check pass. A run with `--record` on the same build then wrote the top's figures to `runs/signoff.csv`. With them committed, a full `signoff run` at commit bdc0681 on that build gives SIGNOFF OPEN with 30 checks passed and only the IR check open. That check fails on a fault of the sign-off command, and the own check `make ir-flat` stands in for it. The own layout check finds the top's clock skew and insertion delay over their targets. Both are described under Open items.
+The design is not signed off yet. The exact check of the random runs found two faults in the top's RTL (design review B4 and B5), which were fixed at commit e6e0c60. A clean `make signoff` from a fresh clone of 5936ad9, which holds that fix and the clock tree's stronger relays, gave runs bank-17 and top-32 (`runs/release_fixes.rst`). The partition `cdu_bank` gives SIGNOFF PASS, the same as bank-16. The fixed top does not close timing yet: after its ECO it misses setup by 11.4 ps at the slow corner and hold by 5.5 ps at the fast corner, where top-30 met both. Its `signoff run` gives SIGNOFF FAIL on slack alone (3 setup endpoints at SS and 1 hold endpoint at TT and FF), with 28 checks passed, DRC, LVS and routing clean, and IR and record open. The tables below still give runs bank-16 and top-30 at commit 49d3b77, the last complete top, whose RTL has faults B4 and B5. On that build the top gave SIGNOFF OPEN with only the IR check open, a fault of the sign-off command for which the own check `make ir-flat` stands in. The own layout check finds the top's clock skew and insertion delay over the targets that the specification derives. All open items are described under Open items.
 
 ## Targets and results
 
@@ -50,6 +50,7 @@ The RTL was frozen at commit 0edcb94. Two faults that the exact check of the ran
 
 The block is not signed off. `signoff/pending` lists each miss with its figure and cause. Runs bank-16 and top-30 are described in `runs/release_clean_eco.rst`, the earlier clean run bank-15 and top-28 in `runs/release_clean.rst`, the ECO's development in `runs/release_eco.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
+- The top with the fix of B4 and B5 (run top-32) misses setup by 11.4 ps at SS, from a verdict queue entry of the crossbar to the walker's log count, and hold by 5.5 ps at FF on the input `task_commit_valid`, after its ECO. Its tree stage needed 7,033 hold buffers against top-30's 3,775. Closing it is the next work, and the release run follows it.
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-30), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.64% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.83% and 0.93% up to the partitions' straps (runs top-24, top-28 and top-30). The partition alone drops 0.31% against its 1%. The check gave the same figures again with signoff 1.6d on top-29 and top-30.
 - The layout script holds each level's clock skew to 100 ps and its insertion delay to 400 ps. The partition passes. On top-30 the top's clk skew is 194.8 ps at the slow corner and 203.9 ps at the fast one, and its insertion delay 651.2 ps and 413.9 ps, as on top-24 and top-28. Its other items pass, the highest signal layer M7 among them. The top's registers are balanced to the partitions' inner latency (219 ps at the slow corner), so their insertion delay cannot pass the 400 ps bound, which was derived for one level alone, and the skew comes from the gated branches.
 - Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). On `task_report_ready` it then timed a 113 um net on its pins alone, over-repaired one hold path by 29 ps and cost setup 53 ps where it estimated 17 ps. The ECO's timing pass swaps cells to their LVT twins until setup has a 15 ps margin, which gives back that loss (+13.7 ps on top-30).
