@@ -166,3 +166,23 @@ stage is otherwise unchanged. Attempt 2 is taken into the flow. Both targets
 stay missed by this estimate, the skew by the register spread and the
 derates, and the insertion by the partitions' inner latency, so the routed
 result of the next clean run decides what stands in ``signoff/pending``.
+
+Routed with attempt 2
+---------------------
+
+Run top-32 (``runs/release_fixes.rst``) routed attempt 2's tree on the top
+with the fix of design review B4 and B5, so its netlist and placement differ
+from top-30's. The layout check on it:
+
+.. code-block:: text
+
+   cdu       ss     clk skew ps             167.6    <= 100  FAIL
+   cdu       ss     clk insertion ps        745.6    <= 400  FAIL
+   cdu       ff     clk skew ps             103.2    <= 100  FAIL
+   cdu       ff     clk insertion ps        457.6    <= 400  FAIL
+
+The skew fell by 27 ps at SS and 18 ps at FF against top-30, but the
+insertion delay grew by 65 and 37 ps. We have not broken top-32's latency
+down by group yet, so the cause of the longer insertion is not known. Both
+targets stay missed. They stand in ``signoff/pending`` with these figures,
+after the two attempts recorded here.

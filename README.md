@@ -52,7 +52,7 @@ The block is not signed off. `signoff/pending` lists each miss with its figure a
 
 - The top with the fix of B4 and B5 (run top-32) misses setup by 11.4 ps at SS, from a verdict queue entry of the crossbar to the walker's log count, and hold by 5.5 ps at FF on the input `task_commit_valid`, after its ECO. Its tree stage needed 7,033 hold buffers against top-30's 3,775. Closing it is the next work, and the release run follows it.
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-30), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.64% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.83% and 0.93% up to the partitions' straps (runs top-24, top-28 and top-30). The partition alone drops 0.31% against its 1%. The check gave the same figures again with signoff 1.6d on top-29 and top-30.
-- The layout script holds each level's clock skew to 100 ps and its insertion delay to 400 ps. The partition passes. On top-30 the top's clk skew is 194.8 ps at the slow corner and 203.9 ps at the fast one, and its insertion delay 651.2 ps and 413.9 ps, as on top-24 and top-28. Its other items pass, the highest signal layer M7 among them. The top's registers are balanced to the partitions' inner latency (219 ps at the slow corner), so their insertion delay cannot pass the 400 ps bound, which was derived for one level alone, and the skew comes from the gated branches.
+- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-32, with stronger relays on the macros' clock feeds, its skew is 167.6 ps at SS and 103.2 ps at FF, and its insertion delay 745.6 ps and 457.6 ps, counted to the partitions' latest registers (top-30: 194.8/121.4 and 680.9/420.8 ps). The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um, and the derates add a tenth of the insertion to the skew. The reworks are in `runs/top_clock_tree.rst`.
 - Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). On `task_report_ready` it then timed a 113 um net on its pins alone, over-repaired one hold path by 29 ps and cost setup 53 ps where it estimated 17 ps. The ECO's timing pass swaps cells to their LVT twins until setup has a 15 ps margin, which gives back that loss (+13.7 ps on top-30).
 - Flat timing (`make flat-timing`) passes on top-30 with +2.9 ps of setup at the slow corner, on the input path from `task_report_ready` to the register port's commit clock gate. It reads the top's input paths about 11 ps tighter than sign-off because of the reference of the port budget, the mean clock arrival at the registers: sign-off takes the mean over the top's own registers, with the partitions seen through their timing views, and the flat session over every register of the hierarchy. The flat reference arrives 11.1 ps later at the slow corner (traced on top-24). Hold is met flat, at +12.6 ps at the slow corner and +5.1 ps at the fast one.
 - The partition's hold margin is +4.3 ps at the fast corner, the thinnest of either level.
