@@ -352,10 +352,11 @@ other section repeats them.
      - 456.4, 697.9
      - 352.5, 528.1
      - 292.5, 431.0
-   * - ``clk``, insertion and skew of the top's own sinks by the layout check
-     - 651.2, 194.8
+   * - ``clk``, insertion and skew by the layout check, as the specification
+       defines them (section Clock tree targets)
+     - 680.9, 194.8
      - not run
-     - 413.9, 203.9
+     - 420.8, 121.4
    * - ``clk``, ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
        timing view (rising edge)
      - 455.2, 394.9
