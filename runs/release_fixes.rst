@@ -59,8 +59,12 @@ The top's sign-off run fails on slack alone:
 
 The IR check reads 2.74%, as before. Power is 103.1 mW, 56,524 placed cells,
 58.7% utilization. The pending list now holds the slack miss with its
-figures. The own checks of this run were not finished when this record was
-written.
+figures. Of the own checks, the scan shift simulation passed at both levels, and
+flat timing failed: setup -11.4 ps at SS, hold -12.8 ps at SS and -11.1 ps at
+FF in func, and -6.9 ps at FF in shift. The layout check, run on the same
+build apart from ``make own-checks``, gives the clock figures in
+``top_clock_tree.rst``. The other own checks were still running when this
+record was written.
 
 The worst setup path after the ECO runs from a verdict queue entry of the
 crossbar to the walker's log count:
