@@ -2,16 +2,25 @@
 # clock slew is over target at the typical corner, slew and capacitance repair, setup repair and
 # hold buffers, on the routed layout's own parasitics. Only new and resized cells move, and only
 # the nets on their pins are routed again, globally and in detail.
+# The first round reads the routed layout. A later round (ECO_ROUND above 1, see flow/eco.tcl)
+# reads the layout that the previous round left, ECO_INPUT, with that round's extracted parasitics.
 set skip_lef 1
 set corners {ss ff}
 source flow/common.tcl
 
-read_db $out/5_route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round > 1 ? $::env(ECO_INPUT) : "5_route.odb"}]
+read_db $out/$input
 set_dont_use [cell_list flow/cells/dont_use.txt]
 source $kit_rc
 set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
+# The constraints set the ports' budgets against the mean clock arrival that they measure when
+# read, so the routed parasitics are read first, as in flow/eco.tcl. Read the other way round, the
+# arrival lacked the clock wires: on run top-32 this round read setup at -32.9 ps where the ECO
+# read -13.3 ps, and its hold repair left an input at +10.0 ps that read -5.5 ps once routed.
+foreach corner $corners { read_spef -corner $corner $out/5_2_eco_routed.spef }
 set ::clock_tree_built 1
 read_sdc flow/$level/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -58,9 +67,12 @@ proc next_drive {master} {
     }
     return $best
 }
+# The list was measured on the routed layout before the first round, whose drivers it names were
+# upsized then, so a later round leaves the clock drivers as they are.
 set upsized 0
 set handle [open $out/5_2_eco_clock_slew.txt]
-foreach line [split [read $handle] "\n"] {
+set clock_lines [expr {$round == 1 ? [split [read $handle] "\n"] : {}}]
+foreach line $clock_lines {
     if {$line eq ""} continue
     lassign $line name slew output
     set inst [$block findInst $name]
@@ -284,7 +296,9 @@ puts "eco_buffers: $markers DRC markers after detailed routing"
 filler_placement [cell_list flow/cells/fill.txt]
 global_connect
 check_placement -verbose
-set handle [open $reports/5_2_eco_buffers.txt w]
+set handle [open $reports/5_2_eco_buffers[expr {$round > 1 ? "_$round" : ""}].txt w]
+puts $handle "round $round"
+puts $handle "input $input"
 puts $handle "clock_drivers_upsized $upsized"
 puts $handle "slew_drivers_upsized [llength $slew_upsized]"
 puts $handle "slew_misses_left_before_route [llength $slew_left]"

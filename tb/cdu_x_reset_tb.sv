@@ -377,7 +377,6 @@ module cdu_x_reset_tb;
       `KNOWN(dut.u_task_table.child_count)
       `KNOWN(dut.u_task_table.begin_valid)
       `KNOWN(dut.u_task_table.begin_priority)
-      `KNOWN(dut.u_task_table.walker_table_waited)
       `KNOWN(dut.u_task_table.begin_check)
       `KNOWN(dut.u_task_table.begin_load)
       `KNOWN(dut.u_task_table.write_valid)
