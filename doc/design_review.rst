@@ -399,3 +399,25 @@ following. Each is open unless its fix says otherwise.
      - minor
      - Listed in the integration notes, section Limits of the views.
      - none
+   * - V6
+     - The constraints set the ports' budgets against the mean clock
+       arrival that they measure when they are read. The tree stage and
+       global routing read them before any parasitics, so their repairs
+       see the ports about 20 ps away from where sign-off puts them. The
+       ECO's buffer round did the same until run top-33, and on top-32 its
+       hold repair left the input ``task_commit_valid`` at +10.0 ps that
+       read -5.5 ps once routed.
+     - moderate
+     - Fixed in the ECO, which now reads the routed parasitics first and
+       sets the final state. Open at the tree stage and global routing,
+       where a change moves the whole top's layout from placement on.
+     - ECO log (``eco_buffers: routed``) against the stage report
+   * - V7
+     - The tree stage passes the last cell of the clock buffer list as the
+       root buffer. The list is sorted by name, so the root is a BUFx8 and
+       not the strongest buffer. On top-32 the root stage takes 74.1 ps at
+       SS, on the path to the partitions and the clock gates.
+     - minor
+     - Open. Choosing the root by drive strength changes both levels' trees
+       and needs a new build of each.
+     - ``runs/top_clock_tree.rst``

@@ -182,7 +182,59 @@ from top-30's. The layout check on it:
    cdu       ff     clk insertion ps        457.6    <= 400  FAIL
 
 The skew fell by 27 ps at SS and 18 ps at FF against top-30, but the
-insertion delay grew by 65 and 37 ps. We have not broken top-32's latency
-down by group yet, so the cause of the longer insertion is not known. Both
-targets stay missed. They stand in ``signoff/pending`` with these figures,
-after the two attempts recorded here.
+insertion delay grew by 65 and 37 ps.
+
+Where top-32's insertion went
+-----------------------------
+
+We broke both routed tops down again by sink group, with late arrivals from
+the sign-off SPEF, as the layout check takes them (ps):
+
+.. code-block:: text
+
+   group                  sinks   top-30 SS latest   top-32 SS latest   top-30 FF   top-32 FF
+   ungated registers       3512        651.2              745.6            413.9       455.2
+   gated registers         3328        644.5              732.2            394.3       457.6
+   SRAM clock pins            3        617.8              686.2            382.2       413.0
+   partition pins             4        442.0              478.1            270.1       301.4
+   pins + inner latency       4        680.9              716.9            420.8       452.0
+
+In top-30 the partitions set the insertion figure (``u_bank2``). In top-32
+the top's own registers overtake them. The chain to the latest ungated
+register compares as follows at SS:
+
+.. code-block:: text
+
+   segment                        top-30   top-32
+   clock port and its buffer        51.9     50.1
+   tree builder's delay buffers    185.7    270.4   (5 BUFx8, now 8)
+   ungated tree, 8 stages          286.4    285.6
+   balancing buffers (cts_top)     123.6    135.7   (4, now 5)
+   pin wire                          3.2      4.1
+   total                           651.2    745.6
+
+The wires are unchanged (about 91 to 96 ps of each chain). The growth lies
+in the tree builder's latency balancing, which put 69 delay buffers on
+``clk`` in top-32 against 38 in top-30 (CTS-0036 in the tree log). Every
+ungated register now passes eight of them ahead of the tree. The fix of B4
+and B5 moved the gated units' registers apart in placement (the append
+registers now span 120 to 231 um in x against 119 to 152 um, and the
+lookup stages' registers 12 to 140 um in y against 17 to 37 um). The
+builder then estimates the gated branches later and delays the ungated
+tree to meet them. This is inferred from the counts and the spans above.
+The builder's own per-branch estimates were not read. The balancing step
+of ``flow/cdu/cts_top.tcl`` then takes its target from the 98th percentile
+of the leaves, which rose from 607.6 to 683.5 ps, and the partitions' and
+SRAMs' taps follow it. The stronger relays made the macro feeds faster
+(``u_bank2``'s feed, relay and buffer from 198.7 to 114.8 ps), but the taps
+were moved later to meet the higher target.
+
+The breakdown also found the tree's root buffer to be a BUFx8. The tree
+stage passes the last entry of the clock buffer list as the root buffer,
+and the list is sorted by name, so BUFx8 comes last, not the strongest
+cell. On top-32 the root stage takes 74.1 ps at SS. It is not on the
+ungated registers' path, so it does not set the SS figure, but it is on the
+partitions' and the clock gates' paths. This is design review finding V7.
+
+Both targets stay missed after the two attempts recorded here. They stand
+in ``signoff/pending`` with the figures of the release run.
