@@ -7,9 +7,6 @@ source flow/common.tcl
 # repair, the buffer round (flow/eco_buffers.tcl) writes a buffered layout, and a second pass of
 # this script makes the threshold-voltage swaps on that one.
 set buffered [expr {[info exists ::env(ECO_BUFFERED)] && $::env(ECO_BUFFERED)}]
-# Where setup or hold is still short after the swaps, a further buffer round starts from the
-# swapped layout and its own extracted parasitics, up to the level's eco_rounds (one if unset).
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_db [expr {$buffered ? "$out/5_2_buffered.odb" : "$out/5_route.odb"}]
 
 # Extraction drops the router's patches from the database, so the layout goes on from a copy
@@ -31,7 +28,7 @@ read_sdc flow/$level/func.sdc
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners { read_spef -corner $corner $out/5_2_eco_routed.spef }
 
-set stage [expr {$buffered ? "5_2_eco_buffered[expr {$round > 1 ? "_$round" : ""}]" : "5_2_eco_routed"}]
+set stage [expr {$buffered ? "5_2_eco_buffered" : "5_2_eco_routed"}]
 source flow/stage_report.tcl
 
 proc worst_slack_of {side} {
@@ -127,16 +124,4 @@ foreach entry $swapped {
 close $handle
 if {[llength $swapped]} {
     exec env OUT=$out LEVEL=$level openroad -no_init -no_splash -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
-}
-
-# The swapped layout's worst slack at every corner decides on a further round.
-set setup_end [worst_slack_of max]
-set hold_end [worst_slack_of min]
-set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
-puts [format "eco: round %d of %d ends with setup %.1f ps, hold %.1f ps" \
-    $round $rounds $setup_end $hold_end]
-if {$buffered && $round < $rounds && ($setup_end < 0 || $hold_end < 0)} {
-    set next [expr {$round + 1}]
-    run_step flow/eco_buffers.tcl ECO_ROUND=$next ECO_INPUT=5_2_eco.odb
-    run_step flow/eco.tcl ECO_BUFFERED=1 ECO_ROUND=$next
 }

@@ -2,15 +2,11 @@
 # clock slew is over target at the typical corner, slew and capacitance repair, setup repair and
 # hold buffers, on the routed layout's own parasitics. Only new and resized cells move, and only
 # the nets on their pins are routed again, globally and in detail.
-# The first round reads the routed layout. A later round (ECO_ROUND above 1, see flow/eco.tcl)
-# reads the layout that the previous round left, ECO_INPUT, with that round's extracted parasitics.
 set skip_lef 1
 set corners {ss ff}
 source flow/common.tcl
 
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input [expr {$round > 1 ? $::env(ECO_INPUT) : "5_route.odb"}]
-read_db $out/$input
+read_db $out/5_route.odb
 set_dont_use [cell_list flow/cells/dont_use.txt]
 source $kit_rc
 set block [ord::get_db_block]
@@ -67,12 +63,9 @@ proc next_drive {master} {
     }
     return $best
 }
-# The list was measured on the routed layout before the first round, whose drivers it names were
-# upsized then, so a later round leaves the clock drivers as they are.
 set upsized 0
 set handle [open $out/5_2_eco_clock_slew.txt]
-set clock_lines [expr {$round == 1 ? [split [read $handle] "\n"] : {}}]
-foreach line $clock_lines {
+foreach line [split [read $handle] "\n"] {
     if {$line eq ""} continue
     lassign $line name slew output
     set inst [$block findInst $name]
@@ -296,9 +289,7 @@ puts "eco_buffers: $markers DRC markers after detailed routing"
 filler_placement [cell_list flow/cells/fill.txt]
 global_connect
 check_placement -verbose
-set handle [open $reports/5_2_eco_buffers[expr {$round > 1 ? "_$round" : ""}].txt w]
-puts $handle "round $round"
-puts $handle "input $input"
+set handle [open $reports/5_2_eco_buffers.txt w]
 puts $handle "clock_drivers_upsized $upsized"
 puts $handle "slew_drivers_upsized [llength $slew_upsized]"
 puts $handle "slew_misses_left_before_route [llength $slew_left]"

@@ -110,6 +110,3 @@ set async_inputs {rst_n clk reg_rst_n reg_clk}
 # sign-off takes, and sign-off read the worst path 0.9 ps below the ECO's own figure; 15 ps
 # covers both, with 3 ps to spare.
 set eco_swap_margin 15
-# A second buffer round where the first leaves setup or hold short once routed and swapped: on run
-# top-32 one round left setup at -11.4 ps on 3 endpoints and hold at -5.5 ps on one input.
-set eco_rounds 2
