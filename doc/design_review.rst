@@ -358,8 +358,8 @@ following. Each is open unless its fix says otherwise.
    * - V1
      - The top's abstract blocks M6 over the whole die, so the tile's
        router sees none of the M6 tracks that the partitions leave for the
-       network bus. The top's own router also uses some of them: 536 of 576
-       tracks are free over ``u_bank0``.
+       network bus. The top's own router also uses some of them: 549 of 576
+       tracks are free over ``u_bank0`` on top-33 (536 on top-30).
      - moderate
      - Open. The top's abstract needs the same M6 bands as the
        partition's, and the top's router must keep off them.
@@ -371,7 +371,11 @@ following. Each is open unless its fix says otherwise.
        that balances its tree from them clocks the block late.
      - moderate
      - Open. The integration notes give the measured insertion delay to
-       balance against.
+       balance against. On top-33 the views give 391.2 and 684.9 ps at
+       SS, in order, with the max 24.7 ps over the mean arrival (660.2 ps)
+       but 60.6 ps under the latest register. At FF the max (277.4 ps) lies
+       120 ps under the mean (397.9 ps). Why top-30's were inverted was not
+       traced.
      - integration notes, section Clocks
    * - V3
      - Sign-off's power adds each SRAM's figure from the requirements to the
@@ -420,4 +424,4 @@ following. Each is open unless its fix says otherwise.
      - minor
      - Open. Choosing the root by drive strength changes both levels' trees
        and needs a new build of each.
-     - ``runs/top_clock_tree.rst``
+     - run record of the top's clock tree

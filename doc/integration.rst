@@ -9,14 +9,18 @@ clock ``clk`` at 800 MHz, with the register port on its own asynchronous
 edges, and its supply comes in from above on M9. The tile cannot route over
 the block below M8.
 
-Every figure here comes from runs bank-16 and top-30, one ``make signoff`` of
-commit 49d3b77, whose routed databases and views we read again for these
-notes. The flow and RTL have not changed since that commit. The run and its
-sign-off are described in the run record "Clean release run with the ECO's
-slew and swap steps". The partition gives SIGNOFF PASS. The top gives SIGNOFF
-OPEN, so the block is not signed off (see Open items). Every slack, power and
-IR figure rests on the fakeram SRAM models and is an estimate (see Limits of
-the views).
+Every figure here comes from runs bank-18 and top-33, the build of release
+1.0. It is one ``make signoff THREADS=12`` from a fresh clone of commit
+289a142, whose routed databases and views we read again for these notes. The
+RTL, constraints and flow of the release are those of that commit. The build
+holds the fix of design review findings B4 and B5 in the top's task table and
+crossbar, the BUFx12 relays on the macros' clock feeds in the top's tree, and
+the ECO that reads the routed parasitics before the constraints (design
+review V6). The run and its sign-off are described in the run record
+"Release 1.0". The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN,
+with its IR and slack checks open, so the block is not signed off (see Open
+items). Every slack, power and IR figure rests on the fakeram SRAM models and
+is an estimate (see Limits of the views).
 
 Hand-off files
 --------------
@@ -65,7 +69,7 @@ or copies every file in the table, from the sources that the table names.
        resolved to numbers, so they read without the sign-off command's
        installation. ``make check-handoff`` reads each level's views alone
        in plain OpenSTA and matches sign-off's worst setup and hold slack
-       at SS and FF to 0.05 ps (runs bank-16 and top-30).
+       at SS and FF to 0.05 ps (runs bank-18 and top-33).
      - Written
    * - Set-up script with its cell lists
      - ``LEVEL_setup.tcl``, ``LEVEL_dont_use.txt``,
@@ -126,7 +130,7 @@ every other pin on the south edge east of the west column.
      - Clock
    * - ``core_req_*``, ``core_verdict_*``
      - south
-     - x 146.1 to 178.7
+     - x 146.1 to 171.6
      - M5, M7
      - ``clk``
    * - ``clk``
@@ -136,22 +140,22 @@ every other pin on the south edge east of the west column.
      -
    * - ``rst_n``
      - south
-     - x 163.920
-     - M7
+     - x 166.524
+     - M5
      - asynchronous
    * - ``scan_en``
      - south
-     - x 165.564
+     - x 167.004
      - M5
      - static
    * - ``scan_in``, ``scan_out``
      - south
-     - x 148.2 to 310.3
-     - M5 (``scan_out[10]`` on M7)
+     - x 165.4 to 310.3
+     - M5
      - of the chain
    * - ``task_*``
      - north
-     - x 30.0 to 115.6
+     - x 29.5 to 113.1
      - M5, M7
      - ``clk``
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
@@ -162,7 +166,7 @@ every other pin on the south edge east of the west column.
      - ``reg_clk``
    * - ``reg_clk``
      - east
-     - y 27.600
+     - y 30.672
      - M6
      -
    * - ``reg_rst_n``
@@ -267,7 +271,7 @@ in each row. The upper row sits 16 nm (a quarter of the M6 pitch) off the
 lower row's track grid, because the partitions are stepped on the SRAMs'
 0.048 um pin pitch.
 
-The top's router may use the bands, and on run top-30 it did. We read the M6
+The top's router may use the bands, and on run top-33 it did. We read the M6
 wires and straps of the top's routed layout against every band track:
 
 .. list-table::
@@ -278,13 +282,13 @@ wires and straps of the top's routed layout against every band track:
      - Tracks free over the east partition
      - Tracks free from x 158.112 um to the east edge
    * - ``u_bank0``, ``u_bank1``
-     - 536 of 576
-     - 574 of 576
-     - 398 of 576
+     - 549 of 576
+     - 571 of 576
+     - 444 of 576
    * - ``u_bank2``, ``u_bank3``
-     - 574 of 576
      - 576 of 576
-     - 498 of 576
+     - 576 of 576
+     - 500 of 576
 
 Most of the tracks lost across the whole width are taken in the 12 um
 channel between the partitions, by the top's wires and by its own M6 supply
@@ -312,7 +316,7 @@ Clocks
      - One tree in each partition, and the top's tree to the partitions'
        clock pins, its SRAMs and its registers
    * - ``reg_clk``
-     - east, y 27.600, M6
+     - east, y 30.672, M6
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - The top's register port only, 57 registers
@@ -321,10 +325,9 @@ The top balances its registers against the registers inside the partitions.
 The partitions' clock pins are therefore fed early by the partitions' inner
 latency, and the top's registers come late. The tile's tree must balance
 against the mean arrival at the top's registers, because that is where the
-port budgets count from. The table holds every clock insertion figure, and no
-other section repeats them.
+port budgets count from. The table holds every clock insertion figure.
 
-.. list-table:: Clock insertion, run top-30 (ps from the clock pin)
+.. list-table:: Clock insertion, run top-33 (ps from the clock pin)
    :header-rows: 1
 
    * - Figure
@@ -333,55 +336,57 @@ other section repeats them.
      - FF
    * - ``clk``, mean at the top's registers, which the tile's tree balances
        against
-     - 589.4
-     - 443.2
-     - 359.1
+     - 660.2
+     - 493.3
+     - 397.9
    * - ``clk``, mean at every register and SRAM of both levels
-     - 595.8
-     - 444.6
-     - 358.6
+     - 646.5
+     - 484.4
+     - 392.0
    * - ``clk``, earliest register (early arrival)
-     - 518.7
-     - 387.2
-     - 307.9
+     - 568.1
+     - 420.0
+     - 336.4
    * - ``clk``, latest register (late arrival)
-     - 673.3
-     - 503.2
-     - 413.9
+     - 745.5
+     - 560.7
+     - 457.6
    * - ``clk``, earliest and latest SRAM clock pin
-     - 456.4, 697.9
-     - 352.5, 528.1
-     - 292.5, 431.0
+     - 577.8, 733.8
+     - 439.9, 557.6
+     - 354.4, 461.9
    * - ``clk``, insertion and skew by the layout check, as the specification
        defines them (section Clock tree targets)
-     - 680.9, 194.8
+     - 745.5, 167.7
      - not run
-     - 420.8, 121.4
+     - 457.6, 103.2
    * - ``clk``, ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
        timing view (rising edge)
-     - 455.2, 394.9
-     - 356.2, 301.5
-     - 298.2, 247.3
+     - 391.2, 684.9
+     - 293.0, 519.2
+     - 237.1, 277.4
    * - ``reg_clk``, mean at its registers
-     - 133.4
-     - 95.3
-     - 74.3
+     - 125.4
+     - 90.3
+     - 70.7
    * - ``reg_clk``, earliest and latest register
-     - 118.5, 156.8
-     - 85.0, 111.4
-     - 66.4, 86.5
+     - 110.2, 150.6
+     - 79.7, 107.6
+     - 62.7, 83.6
 
-We measured all but the last two ``clk`` rows with OpenSTA on the routed
-netlists and extracted parasitics of runs top-30 and bank-16, flat (each
-partition instance linked to the partition's netlist and parasitics), with
-the functional constraints and propagated clocks. The mean takes each
-register midway between its early and late arrival, as the constraints'
-reference does, and the first row agrees with the mean that ``signoff run``
-recorded for top-30. The layout check row is from the project's layout check
-(``make check-layout``), which reads the top alone with the partitions
-through their timing views. The timing view row is read from
-``cdu_CORNER.lib`` and does not agree with the measured figures (see Limits
-of the views).
+The two rows of means at the top's registers (the first ``clk`` row and the
+first ``reg_clk`` row) are the port budgets' reference that ``signoff run``
+recorded for top-33. We measured the other rows but the last two ``clk`` rows
+with OpenSTA on the routed netlists and extracted parasitics of runs top-33
+and bank-18, flat (each partition instance linked to the partition's netlist
+and parasitics), with the functional constraints and propagated clocks. The
+mean takes each register midway between its early and late arrival, as the
+constraints' reference does. The layout check row is from the project's
+layout check (``make check-layout``), which reads the top alone with the
+partitions through their timing views. The timing view row is read from
+``cdu_CORNER.lib``. Its minimum is below its maximum at every corner, but
+neither value is the insertion delay that the tile's tree should balance
+against (see Limits of the views).
 
 Clock gating is internal. Each wide group of registers that loads under an
 enable is clocked through the kit's ICG cell behind the ``cdu_clock_gate``
@@ -413,7 +418,7 @@ Resets
      - Minimum length
      - Path inside
    * - ``rst_n``
-     - south, x 163.920, M7
+     - south, x 166.524, M5
      - ``clk``
      - 8 ``clk`` cycles
      - Two-stage synchronizer, one distribution register at the top and one
@@ -429,8 +434,10 @@ the clock. The clock of the domain must run while its reset is asserted,
 because the reset only takes effect through the synchronizer. The minimum
 lengths are derived in the specification (section Resets). After ``rst_n``
 the banks clear their SRAMs, and ``core_req_ready`` and
-``task_commit_ready`` stay 0 for at most 260 ``clk`` cycles. ``STATUS``
-shows the block initialised once they are done.
+``task_commit_ready`` stay 0 for at most 262 ``clk`` cycles after it rises
+(interface specification, section Resets). The four-state simulation of
+top-33 measures 261 ``clk`` cycles at most. ``STATUS`` shows the block
+initialised once they are done.
 
 Each reset clears its own domain alone (interface specification, section
 Resets). After ``rst_n`` alone, every request and commit accepted before the
@@ -446,9 +453,11 @@ Task unit
 
 The task unit sits across the tile, and its links enter on the north edge.
 They have the largest budgets of the block (specification, section Clocks),
-and the least margin is left on them. In flat timing of run top-30 the worst
-setup path of the whole design runs from ``task_report_ready`` to a clock
-gate of the register port, with +2.9 ps.
+and little margin is left on them. In sign-off of run top-33 the input
+``task_report_ready`` misses setup by 9.9 ps at the slow corner on its way to
+a clock gate of the register port, the second worst path of the top. Flat
+timing reads the same path with margin, because it counts the port budgets
+from a different reference (see Open items).
 
 The CDU cannot check the task unit, and it gives wrong outcomes without any
 error when the task unit breaks the rules of the interface specification
@@ -464,9 +473,9 @@ Scan
 
 Scan is full. Every flip-flop is a scan flop except the first stages of the
 four synchronizers (two in each clock domain). Each chain stays within one
-clock domain, and each delivers the complement of what it shifts in, because
-the scan flop has only an inverted output and every chain has an odd number
-of flops.
+clock domain. The scan flop has only an inverted output. Every chain but
+chain 8 has an odd number of flops and delivers the complement of what it
+shifts in, and chain 8, with an even number, delivers its input unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +491,7 @@ of flops.
    * - 8, 9
      - Top
      - ``clk``
-     - 3,419
+     - 3,418 and 3,419
    * - 10
      - Top, register port
      - ``reg_clk``
@@ -491,7 +500,7 @@ of flops.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the shift mode
 ``scan_en`` is 1, which also opens every clock gate, and both clocks run at
 10 ns. The longest chain takes 3,419 cycles (34.2 us) to load. The scan shift
-simulation (``make scan-sim``) passed on runs bank-16 and top-30 with both
+simulation (``make scan-sim``) passed on runs bank-18 and top-33 with both
 clocks pulsed together and both resets held asserted. Only the functional
 and shift modes are constrained, and ``scan_en`` is held constant in both, so
 its own timing is not checked (see Limits of the views).
@@ -577,14 +586,14 @@ figures alone.
      - Total by ``signoff run``
      - SRAMs in it
      - Total with the requirements' SRAM figures
-   * - ``cdu_bank`` (run bank-16)
+   * - ``cdu_bank`` (run bank-18)
      - 19.5 mW
      - 18.3 mW
      - 10.2 mW
-   * - ``cdu`` with four partitions (run top-30)
+   * - ``cdu`` with four partitions (run top-33)
      - 103.1 mW, 147 mA a rail at 0.7 V
      - 87.0 mW
-     - 59.2 mW, 85 mA a rail
+     - 59.1 mW, 84 mA a rail
 
 The static IR limit of 3% per rail is shared as 1% inside a partition, from
 its M6 pins to its cells, and 2% at the top, from the bumps to the
@@ -601,24 +610,24 @@ Power).
    * - Partition, pins to cells
      - 1%
      - 0.31%
-     - bank-16, ``signoff run``
+     - bank-18, ``signoff run``
    * - Top, bumps to the partitions' straps
      - 2%
-     - 0.83% on VDD, 0.93% on VSS
-     - top-30 with bank-16, ``make ir-flat``
+     - 0.84% on VDD, 0.93% on VSS
+     - top-33 with bank-18, ``make ir-flat``
    * - Top, by the sign-off command's IR check
      - 2%
      - 2.55% on VDD, 2.74% on VSS (a fault of the command, see Open items)
-     - top-30, ``signoff run``
+     - top-33, ``signoff run``
    * - Both levels, bumps to any cell
      - 3%
-     - 1.64% on VDD, 1.63% on VSS
-     - top-30 with bank-16, ``make ir-flat``
+     - 1.61% on VDD, 1.63% on VSS
+     - top-33 with bank-18, ``make ir-flat``
 
 ``make ir-flat`` places each partition's grid, cells and SRAMs in the top and
 solves both levels together at the typical corner. It loads the cells at
-OpenSTA's default activity (43.4 mW at the top and 3.1 mW in each partition)
-and the SRAMs at the requirements' figures (43 mW), 98.9 mW in all.
+OpenSTA's default activity (44.8 mW at the top and 3.1 mW in each partition)
+and the SRAMs at the requirements' figures (43 mW), 100.3 mW in all.
 
 Limits of the views
 -------------------
@@ -644,13 +653,15 @@ Limits of the views
   the scan ports of the ``clk`` chains have no arcs in them. Shift timing at
   the tile needs the netlists and parasitics with the shift constraints.
   The views have no power data, and their area attribute is the cells' area
-  (34,668 um2 for the top), not the die's.
-* The clock tree path values of the top's timing views lie below every
-  measured register arrival (maximum) or near the earliest SRAM pin
-  (minimum), and the minimum is the larger of the two. A tool that took the
-  maximum as the block's insertion delay would clock the top's registers
-  about 195 ps later than the budgets assume at the slow corner. The tile's
-  tree should use the mean in the clock insertion table.
+  (34,602 um2 for the top), not the die's.
+* The clock tree path values of the top's timing views are not the block's
+  insertion delay. The minimum lies below every measured register and SRAM
+  arrival at every corner. The maximum lies about 25 ps after the mean at the
+  top's registers at SS and TT, and about 120 ps before it at FF, below even
+  the earliest register. A tool that took the maximum as the block's
+  insertion delay would clock the top's registers about 25 ps earlier than
+  the budgets assume at the slow corner and about 120 ps later at the fast
+  one. The tile's tree should use the mean in the clock insertion table.
 * The three parasitic files of a level hold one extraction, because the kit
   has one set of extraction rules.
 * The flow's constraints, which the present views copy, take their port
@@ -669,32 +680,62 @@ The block is not signed off. ``signoff/pending`` lists each miss with its
 figure and cause, and the README (section Open items) describes them. These
 matter at integration.
 
+* The top misses setup at the slow corner by 11.5 ps on 3 of its 14,699
+  endpoints (23.6 ps in all). The worst path runs from a verdict queue entry
+  of the crossbar (``u_crossbar.g_verdict[0].entry[44]``) to the abort
+  walker's log count (``u_abort_walker.log_total[3]``). Its launch registers
+  sit behind a clock gate, and their clock comes 95 ps after the capture
+  register's, so with the two clocks level the path would meet setup by
+  83 ps. The second is the input ``task_report_ready`` to the register port's
+  abort clock gate (-9.9 ps). Its port budget counts from a clock arrival of
+  702.9 ps, and the gate's own clock comes 166 ps before that. The third runs
+  from the same queue entry to ``u_task_table.append_overflow`` (-2.2 ps).
+  The ECO's sizing finds no move on these paths, and in ECO trials on run
+  top-32's routed database a later capture clock took the walker register's
+  hold down to +4.2 ps (run record "Release 1.0"). The misses come from the
+  skew of the top's clock tree, not from its logic. Hold is met at every
+  corner, with +10.7 ps at SS and +4.4 ps at FF.
+* Flat timing (``make flat-timing``) of top-33 reads -11.5 ps of setup at
+  the slow corner on the same worst path, and -2.2 ps on the path to
+  ``u_task_table.append_overflow``. It meets hold, with +5.6 ps at SS and
+  +2.1 ps at FF in the functional mode and +10.7 ps and +4.4 ps in the shift
+  mode. The flat session counts the port budgets from the mean over every
+  register and SRAM of both levels, which comes 13.7 ps before sign-off's
+  reference at SS and 5.9 ps before it at FF (see the clock insertion table).
+  It therefore reads the input path from ``task_report_ready`` at +2.6 ps,
+  and the inputs' hold at FF thinner than sign-off, at +2.1 ps on
+  ``scan_in[0]`` into ``u_bank0`` and +2.4 ps on ``core_req_data``.
 * The top's static IR drop by the sign-off command reads 2.55% on VDD and
   2.74% on VSS against the top's 2%. This is a fault of the command, listed
   in ``signoff/pending`` under a ``tool:`` reason. Its check loads each
   partition's whole power at one node at the partition's centre, while the
   partition draws it through its own M6 straps over its whole area. The
-  project's ``make ir-flat`` stands in for it, with the figures under Power.
+  project's ``make ir-flat`` stands in for it. On top-33 with bank-18 it
+  reads 0.84% on VDD and 0.93% on VSS up to the partitions' straps against
+  the top's 2%, and 1.61% and 1.63% for both levels together against 3%.
 * The layout check holds each level's clock skew to 100 ps and insertion
   delay to 400 ps, as the specification derives them (section Clock tree
-  targets). The top misses both at both corners, with the figures in the
-  clock insertion table. The partitions' own trees take 239 ps at SS, so the
-  top's part has 161 ps left for a reach of 253 um to the farthest
-  partition's clock pin.
+  targets). The partition passes. The top misses both at both corners. Its
+  skew is 167.7 ps at SS and 103.2 ps at FF, and its insertion delay 745.5 ps
+  and 457.6 ps. The partitions' own trees take 239 ps at SS, so the top's
+  part has 161 ps left for a reach of 253 um to the farthest partition's
+  clock pin.
 * The top's abstract blocks M6 over the whole die, and the top's router has
   put some of its wires in the partitions' M6 bands. The tile's network bus
   can use the bands only with an abstract of the top that opens them, and
   only on the tracks that the top has left free.
 * The clock tree path values of the top's timing views do not agree with the
   measured insertion (see Limits of the views).
-* The thinnest margins are +2.9 ps of setup in flat timing on
-  ``task_report_ready``, and +4.3 ps of hold at the fast corner in the
-  partition.
+* The thinnest hold margin in sign-off is +4.3 ps at the fast corner, in the
+  partition, with the top's +4.4 ps next to it.
 * Design review B3: ``rst_n`` alone, asserted while a register access's
   acknowledge crosses into ``reg_clk``, can make a refused access read as
-  accepted. Design review B7: a first touch can wait behind log overflows in
-  other banks for up to 18 cycles against the interface's 12. Both are open.
-* The figures here come from runs bank-16 and top-30, built from the RTL
-  before the fix of design review findings B4 and B5 in the top's task table
-  and crossbar.
+  accepted. The four-state simulation with resets in mid-traffic
+  (``make four-state-resets``) fails on it in 1 of 37 resets on top-33,
+  where a write to ``STATUS`` (address 1), which must be refused, returns
+  ``reg_error`` 0.
+  Design review B7: a first touch can wait behind log overflows in other
+  banks for up to 18 cycles against the interface's 12. Test ``append_wait``
+  (``make bench-misses``) fails with 39 verdicts over the bound. Both are
+  open.
 * The SRAMs must be replaced by real macros, as above.

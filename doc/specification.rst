@@ -1124,7 +1124,7 @@ Synthesis maps the partition's lookup loop and the top's core-clock units
 RVT. Repair may swap a cell to its LVT twin where timing needs it. No SLVT cell
 is used. The table gives each level's placed standard cells by flavor, taps,
 fill and decap left out, with their leakage at TT from the sign-off power
-report of runs bank-16 and top-30 (``scripts/vt_mix.py``). The top's figures
+report of runs bank-18 and top-33 (``scripts/vt_mix.py``). The top's figures
 exclude the partitions, whose timing views carry no leakage.
 
 .. list-table::
@@ -1147,18 +1147,18 @@ exclude the partitions, whose timing views carry no leakage.
      - 1.7 uW
    * - ``cdu``
      - LVT
-     - 43,625 (76.9%)
-     - 6,291.6 um2 (83.2%)
-     - 64.5 uW
+     - 43,486 (76.9%)
+     - 6,251.1 um2 (83.4%)
+     - 64.7 uW
    * - ``cdu``
      - RVT
-     - 13,087 (23.1%)
-     - 1,266.3 um2 (16.8%)
-     - 2.3 uW
+     - 13,050 (23.1%)
+     - 1,241.1 um2 (16.6%)
+     - 2.2 uW
 
 LVT cells leak about 30 times as much as RVT cells of the same area here, so
 the top's logic leakage is almost all LVT. With four partitions the block's
-standard cells leak 98.5 uW at TT. The SRAM models add 128.9 uW each, a
+standard cells leak 98.6 uW at TT. The SRAM models add 128.9 uW each, a
 figure of the generated models rather than of real macros.
 
 Verification

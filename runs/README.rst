@@ -575,6 +575,61 @@ is an estimate.
      - 0 (DRC), 0 (router)
      - 56,524
      - 58.7%
+   * - top-32b (23:27, 2026-12-25)
+     - ECO only, on top-32's routed database, with the buffer round reading the routed parasitics before the constraints
+     - ``cdu``
+     - ECO, the ECO's own timing
+     - -11.5
+     - not recorded
+     - +4.4
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - top-32c (00:34, 2026-12-26)
+     - as top-32b, two registers' clocks delayed by a BUFx4 before hold repair
+     - ``cdu``
+     - ECO, the ECO's own timing
+     - -13.6
+     - -27.4
+     - +1.0
+     - 0
+     - 0 (router)
+     - 56,472
+     - not recorded
+   * - top-32d (00:51, 2026-12-26)
+     - as top-32b, two registers' clocks delayed after hold repair, taken back where hold fell under 5 ps
+     - ``cdu``
+     - ECO, the ECO's own timing
+     - -13.8
+     - not recorded
+     - +4.3
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - bank-18 (00:07, 2026-12-26)
+     - ``make signoff THREADS=12`` from a fresh clone of 289a142, the release build
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,090
+     - 53.0%
+   * - top-33 (02:59, 2026-12-26)
+     - the same ``make signoff`` as bank-18, the release build
+     - ``cdu``
+     - GDS, ``signoff run`` OPEN (IR, slack and record open)
+     - -11.5
+     - -23.6
+     - +4.4
+     - 0
+     - 0 (DRC), 0 (router)
+     - 56,536
+     - 58.7%
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -636,12 +691,17 @@ Records
   top-30 against sign-off.
 * ``release_fixes.rst``: a clean ``make signoff`` after the fix of design
   review B4 and B5 (runs bank-17 and top-32), whose top misses timing.
+* ``release_1_0.rst``: the ECO's port budgets and the ECO trials on top-32's
+  routed database (top-32b to top-32d), and release 1.0, a clean
+  ``make signoff`` from a fresh clone of 289a142 (runs bank-18 and top-33)
+  with the ``--record`` and ``--release`` runs.
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
-each level (the partition's and, from top-30, the top's), against which the sign-off check ``record`` compares later runs.
+each level, bank-18's and top-33's, against which the sign-off check
+``record`` compares later runs. It is written by the sign-off command.
 
-Pictures: ``cdu_bank_placed.png`` (bank-16, placed), ``cdu_bank_routed.png``
-(bank-16, routed), ``cdu_placed.png`` (top-30, placed) and ``cdu_routed.png``
-(top-30, routed; the same files as bank-15's and top-28's), drawn by ``flow/image.py``. Orange cells are LVT,
-blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6 tracks kept
-free for the top.
+Pictures: ``cdu_bank_placed.png`` (bank-18, placed), ``cdu_bank_routed.png``
+(bank-18, routed), ``cdu_placed.png`` (top-33, placed) and ``cdu_routed.png``
+(top-33, routed), drawn by ``flow/image.py``. The partition's two files are the
+same as bank-16's. Orange cells are LVT, blue RVT, red pins, grey boxes macros
+or partitions, hatched bands the M6 tracks kept free for the top.

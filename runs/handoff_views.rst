@@ -105,3 +105,17 @@ flow's own SDC in place of the hand-off one.
 A wrong input delay on a port that is not on the worst path is seen only if
 its name fails to match, since sign-off reports no figure that isolates the
 inputs. The TT constraints are written but not compared.
+
+On the release build (runs bank-18 and top-33), ``make check-handoff`` in
+``make signoff`` passed again, with every difference within 0.05 ps:
+
+.. code-block:: text
+
+   level     mode   corner slack           hand-off   sign-off    diff
+   cdu       func   ss     setup             -11.49     -11.49   -0.00
+   cdu       func   ss     hold               10.67      10.67   +0.00
+   cdu       func   ff     setup             183.57     183.57   -0.00
+   cdu       func   ff     hold                4.35       4.35   +0.00
+   cdu_bank  func   ss     setup             108.82     108.82   -0.00
+   cdu_bank  func   ff     hold                4.33       4.33   +0.00
+   check_handoff: PASS

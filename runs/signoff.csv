@@ -3,32 +3,32 @@ cdu,bench_commit_lookups_per_1000_cycles,380
 cdu,bench_lookups_per_1000_cycles,2000
 cdu,bench_verdict_cycles,8
 cdu,bench_worst_verdict_cycles,9
-cdu,cell_area_um2,7557.98
+cdu,cell_area_um2,7492.27
 cdu,core_area_um2,96187.6
 cdu,die_area_um2,97558.2
 cdu,excepted_endpoints,332
 cdu,exceptions,14
-cdu,hold_slack_ns,0.005059
+cdu,hold_slack_ns,0.00435
 cdu,max_delays_ns,1.25
 cdu,period_ns,1.25
-cdu,power_mw,103.121
-cdu,setup_slack_ns,0.013664
-cdu,synth_cells,49665
-cdu,timed_endpoints,29660
-cdu,wire_length_um,575151
+cdu,power_mw,103.089
+cdu,setup_slack_ns,-0.011486
+cdu,synth_cells,49305
+cdu,timed_endpoints,29656
+cdu,wire_length_um,576930
 cdu_bank,bench_commit_lookups_per_1000_cycles,380
 cdu_bank,bench_lookups_per_1000_cycles,2000
 cdu_bank,bench_verdict_cycles,8
 cdu_bank,bench_worst_verdict_cycles,9
-cdu_bank,cell_area_um2,2114.64
+cdu_bank,cell_area_um2,2110.11
 cdu_bank,core_area_um2,10766.1
 cdu_bank,die_area_um2,10991.4
 cdu_bank,excepted_endpoints,0
 cdu_bank,exceptions,2
-cdu_bank,hold_slack_ns,0.007707
+cdu_bank,hold_slack_ns,0.004331
 cdu_bank,period_ns,1.25
-cdu_bank,power_mw,19.4845
-cdu_bank,setup_slack_ns,0.093062
+cdu_bank,power_mw,19.4864
+cdu_bank,setup_slack_ns,0.108823
 cdu_bank,synth_cells,8811
 cdu_bank,timed_endpoints,13904
-cdu_bank,wire_length_um,83279.5
+cdu_bank,wire_length_um,82600.1

@@ -236,5 +236,15 @@ cell. On top-32 the root stage takes 74.1 ps at SS. It is not on the
 ungated registers' path, so it does not set the SS figure, but it is on the
 partitions' and the clock gates' paths. This is design review finding V7.
 
-Both targets stay missed after the two attempts recorded here. They stand
-in ``signoff/pending`` with the figures of the release run.
+Both targets stay missed after the two attempts recorded here. The release
+build top-33 has top-32's tree, and the layout check gives on it:
+
+.. code-block:: text
+
+   cdu       ss     clk skew ps                           167.7             <= 100  FAIL
+   cdu       ss     clk insertion ps                      745.5             <= 400  FAIL
+   cdu       ff     clk skew ps                           103.2             <= 100  FAIL
+   cdu       ff     clk insertion ps                      457.6             <= 400  FAIL
+
+Both stand in ``signoff/pending`` with these figures. The same skew costs
+the top its setup (``release_1_0.rst``).

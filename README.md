@@ -2,64 +2,84 @@
 
 The conflict detection unit (CDU) is the speculative-access ordering table of one accelerator tile. It records which in-flight tasks read or wrote each cache line and at what timestamp, answers every access of the tile's four cores with a verdict, and cascades each abort through the victim's lines and children. It is built for ASAP7 at 800 MHz with RVT and LVT cells only, as a top level `cdu` around four hardened `cdu_bank` partitions and 19 SRAMs.
 
-![Routed top level of cdu, run top-30 (grey: the four partitions and three SRAMs; orange LVT and blue RVT cells)](runs/cdu_routed.png)
+![Routed top level of cdu, run top-33 (grey: the four partitions and three SRAMs; orange LVT and blue RVT cells)](runs/cdu_routed.png)
 
-The design is not signed off yet. The exact check of the random runs found two faults in the top's RTL (design review B4 and B5), which were fixed at commit e6e0c60. A clean `make signoff` from a fresh clone of 5936ad9, which holds that fix and the clock tree's stronger relays, gave runs bank-17 and top-32 (`runs/release_fixes.rst`). The partition `cdu_bank` gives SIGNOFF PASS, the same as bank-16. The fixed top does not close timing yet: after its ECO it misses setup by 11.4 ps at the slow corner and hold by 5.5 ps at the fast corner, where top-30 met both. Its `signoff run` gives SIGNOFF FAIL on slack alone (3 setup endpoints at SS and 1 hold endpoint at TT and FF), with 28 checks passed, DRC, LVS and routing clean, and IR and record open. The tables below still give runs bank-16 and top-30 at commit 49d3b77, the last complete top, whose RTL has faults B4 and B5. On that build the top gave SIGNOFF OPEN with only the IR check open, a fault of the sign-off command for which the own check `make ir-flat` stands in. The own layout check finds the top's clock skew and insertion delay over the targets that the specification derives. All open items are described under Open items.
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. Its build is one clean `make signoff THREADS=12` from a fresh clone of 289a142, which holds the same RTL, constraints, flow and checks as the release commit (runs bank-18 and top-33, `runs/release_1_0.rst`). The release commit adds the run records, the pending list and the recorded figures (`runs/signoff.csv`) of that build. Each level was then judged with `signoff run --release`.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `cdu_bank` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed |
+| `cdu` | SIGNOFF OPEN, 28 checks passed, open: ir, slack, record (the record renewed after it) | SIGNOFF FAIL, 29 checks passed, failed: ir, slack |
+
+The partition `cdu_bank` is signed off. The top `cdu` is not, and its release run stops on its two open items, which `--release` does not accept. It misses setup by 11.5 ps at the slow corner on 3 of its 14,699 endpoints, where the registers behind a clock gate launch 95 ps after the registers that capture their data, and it meets hold at every corner (+4.4 ps at FF). Its IR check is open on a fault of the sign-off command, for which the own check `make ir-flat` stands in and reads 1.61% on VDD and 1.63% on VSS for both levels together against 3%. DRC, LVS, routing, the bench, coverage and the mutant bars pass at both levels. The own checks that fail are listed under Open items with their figures and causes, and `signoff/pending` holds each of them.
+
+The release is rebuilt from a clean checkout with:
+
+```
+git clone <repository> cdu && cd cdu && git checkout release-1.0
+make signoff THREADS=12
+signoff run signoff/cdu_bank.toml --release --out build/release/cdu_bank
+signoff run signoff/cdu.toml --release --out build/release/cdu
+```
+
+`make signoff` takes about four hours on 15 cores, and the top's detailed route needs about 31 GB of memory. The layouts repeat exactly at a fixed thread count, and the figures here are from 12 threads.
 
 ## Targets and results
 
-Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures for `cdu_bank` come from `signoff run` on the routed layout of run bank-16, and those for `cdu` from `signoff run` on run top-30, unless the table says otherwise. The SRAM models have a single typical timing view and no power data, so every slack, power and IR figure that involves them is an estimate. The runs are listed in `runs/README.rst`.
+Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The figures come from the release build, `signoff run` on the routed layouts of runs bank-18 and top-33 and the own checks of the same `make signoff`, unless the table says otherwise. The SRAM models have a single typical timing view and no power data, so every slack, power and IR figure that involves them is an estimate. The runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup, `cdu_bank` | 1.25 ns, 40 ps uncertainty | +108.8 ps, routed and extracted | bank-16, `signoff run` |
-| Hold at FF, `cdu_bank` | 10 ps uncertainty | +4.3 ps | bank-16, `signoff run` |
-| Core clock `clk`, setup, `cdu` | 1.25 ns, 40 ps uncertainty | +13.7 ps, routed and extracted | top-30, `signoff run` |
-| Hold, `cdu` | 10 ps uncertainty | +12.6 ps at SS, +5.1 ps at FF | top-30, `signoff run` |
-| Register clock `reg_clk`, scan shift | 10 ns | met in both modes at both levels | bank-16, top-30, `signoff run` |
-| Slew and capacitance, `cdu` | Liberty limits (320 ps slew at SS) | no miss | top-30, `signoff run` |
-| Clock slew, `cdu` | 60 ps at TT | met (the report's clock slew figure is 37.2 ps) | top-30, `signoff run` |
-| Verdict latency, idle bank | at most 12 cycles | 8 cycles | bench run `latency`, commit e950cac |
-| Peak throughput | at least 2,000 lookups per 1,000 cycles | 2,000 | bench run `workload`, commit e950cac |
-| Throughput with commits running | recorded | 380 lookups per 1,000 cycles | bench run `workload`, commit e950cac |
-| Worst latency under the workload | recorded | 9 cycles | bench run `workload`, commit e950cac |
-| Cells in `cdu_bank` | 9,000 planned (corrected), limit 18,000, at most 27,000 logic cells | 8,811 synthesized (8,057 logic), 11,090 placed after the tree and repair | bank-16 |
-| Cells in `cdu` outside the partitions | 50,000 planned (corrected), limit 100,000, at most 150,000 logic cells | 49,665 synthesized (42,722 logic), 56,712 placed and routed | top-30 |
-| SRAM macros | 19 | 19 (4 per partition, 3 at the top) | bank-16, top-30 |
-| SLVT instances | none at any level | none in the 87 netlists, DEFs, GDS files, LEFs, Liberty views, databases and SPEFs of both levels | `make check-slvt` on bank-16 and top-30 |
-| Threshold-voltage mix, `cdu_bank` | recorded, RVT and LVT only | LVT 2,721 cells, 404.2 um2, 6.2 uW leakage at TT; RVT 8,369 cells, 1,705.9 um2, 1.7 uW | bank-16, `signoff run` power report, `scripts/vt_mix.py` |
-| Threshold-voltage mix, `cdu` without the partitions | recorded, RVT and LVT only | LVT 43,625 cells, 6,291.6 um2, 64.5 uW leakage at TT; RVT 13,087 cells, 1,266.3 um2, 2.3 uW | top-30, `signoff run` power report, `scripts/vt_mix.py` |
-| Static IR drop per rail | 3%, shared as 1% in a partition and 2% at the top | 0.31% in `cdu_bank`; at the top 2.55% on VDD and 2.74% on VSS by `signoff run` (open, a fault of the command); 1.64% and 1.63% for both levels together by `make ir-flat`, and at most 0.93% up to the partitions' straps | bank-16, top-30 |
-| Power | recorded | 19.5 mW per partition, 103.1 mW for the top with its partitions | bank-16, top-30, `signoff run` |
-| Partition utilization | about 50%, near square | 53.0% routed, 104.4 x 105.3 um die | bank-16 |
-| Die area, `cdu_bank` | at most 11,000 um2 | 10,991 um2 | bank-16, `signoff run --only lock,size,placement,goals` |
-| Die area, `cdu` | at most 97,600 um2 | 97,558 um2 | top-30, `signoff run --only lock,size,placement,goals` |
-| Top aspect ratio | about 1.5:1 | 1.48:1 (379.9 x 256.8 um) | top-30, `make check-layout` |
-| Channels between partitions | at most 12 um | 11.97 um | top-30, `make check-layout` |
-| Routing layers | partition M1 to M6 with a third of M6 free, top to M7, supply M8 and M9 | partition to M6 with 78.0% of the M6 tracks free; top to M7 | bank-16, top-30, `make check-layout` |
-| Coverage of the RTL by the bench | 90% of lines and branches | top 99.9% of lines and 99.0% of branches, partition 100% and 100% | bank-16, top-30, `signoff run` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (29 of 30 by the design's own bench); top 30 of 30 and 19 of 20 | bank-16, top-30, `signoff run` |
+| Core clock `clk`, setup, `cdu_bank` | 1.25 ns, 40 ps uncertainty | +108.8 ps, routed and extracted | bank-18, `signoff run` |
+| Hold at FF, `cdu_bank` | 10 ps uncertainty | +4.3 ps | bank-18, `signoff run` |
+| Core clock `clk`, setup, `cdu` | 1.25 ns, 40 ps uncertainty | -11.5 ps at SS on 3 of 14,699 endpoints, missed (Open items) | top-33, `signoff run` |
+| Hold, `cdu` | 10 ps uncertainty | +10.7 ps at SS, +4.4 ps at FF | top-33, `signoff run` |
+| Register clock `reg_clk`, scan shift | 10 ns | met in both modes at both levels | bank-18, top-33, `signoff run` |
+| Slew and capacitance, `cdu` | Liberty limits (320 ps slew at SS) | no miss | top-33, `signoff run` |
+| Clock slew, `cdu` | 60 ps at TT | met (the report's clock slew figure is 47.4 ps) | top-33, `signoff run` |
+| Verdict latency, idle bank | at most 12 cycles | 8 cycles | top-33, `signoff run` bench |
+| Peak throughput | at least 2,000 lookups per 1,000 cycles | 2,000 | top-33, `signoff run` bench |
+| Throughput with commits running | recorded | 380 lookups per 1,000 cycles | top-33, `signoff run` bench |
+| Worst latency under the workload | recorded | 9 cycles | top-33, `signoff run` bench |
+| Cells in `cdu_bank` | 9,000 planned (corrected), limit 18,000, at most 27,000 logic cells | 8,811 synthesized (8,057 logic), 11,090 placed after the tree and repair | bank-18 |
+| Cells in `cdu` outside the partitions | 50,000 planned (corrected), limit 100,000, at most 150,000 logic cells | 49,305 synthesized (42,461 logic), 56,536 placed and routed | top-33 |
+| SRAM macros | 19 | 19 (4 per partition, 3 at the top) | bank-18, top-33 |
+| SLVT instances | none at any level | none in the 87 netlists, DEFs, GDS files, LEFs, Liberty views, databases and SPEFs of both levels | `make check-slvt` on bank-18 and top-33 |
+| Threshold-voltage mix, `cdu_bank` | recorded, RVT and LVT only | LVT 2,721 cells, 404.2 um2, 6.2 uW leakage at TT; RVT 8,369 cells, 1,705.9 um2, 1.7 uW | bank-18, `signoff run` power report, `scripts/vt_mix.py` |
+| Threshold-voltage mix, `cdu` without the partitions | recorded, RVT and LVT only | LVT 43,486 cells, 6,251.1 um2, 64.7 uW leakage at TT; RVT 13,050 cells, 1,241.1 um2, 2.2 uW | top-33, `signoff run` power report, `scripts/vt_mix.py` |
+| Static IR drop per rail | 3%, shared as 1% in a partition and 2% at the top | 0.31% in `cdu_bank`; at the top 2.55% on VDD and 2.74% on VSS by `signoff run` (open, a fault of the command); 1.61% and 1.63% for both levels together by `make ir-flat`, and at most 0.93% up to the partitions' straps | bank-18, top-33 |
+| Power | recorded | 19.5 mW per partition, 103.1 mW for the top with its partitions | bank-18, top-33, `signoff run` |
+| Partition utilization | about 50%, near square | 53.0% routed, 104.4 x 105.3 um die | bank-18 |
+| Die area, `cdu_bank` | at most 11,000 um2 | 10,991 um2 | bank-18, `signoff run` goals |
+| Die area, `cdu` | at most 97,600 um2 | 97,558 um2 | top-33, `signoff run` goals |
+| Top aspect ratio | about 1.5:1 | 1.48:1 (379.9 x 256.8 um) | top-33, `make check-layout` |
+| Channels between partitions | at most 12 um | 11.97 um | top-33, `make check-layout` |
+| Routing layers | partition M1 to M6 with a third of M6 free, top to M7, supply M8 and M9 | partition to M6 with 78.0% of the M6 tracks free; top to M7 | bank-18, top-33, `make check-layout` |
+| Coverage of the RTL by the bench | 90% of lines and branches | top 99.9% of lines and 99.0% of branches, partition 100% and 100% | bank-18, top-33, `signoff run` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (29 of 30 by the design's own bench); top 30 of 30 and 19 of 20 | bank-18, top-33, `signoff run` |
 | Protocol model | no counterexample | all four runs pass | `make model`, commit e459b56 |
-| DRC and LVS | clean | clean at both levels, no routing marker | bank-16, top-30, `signoff run` |
+| DRC and LVS | clean | clean at both levels, no routing marker | bank-18, top-33, `signoff run` |
 
 ## RTL freeze
 
-The RTL was frozen at commit 0edcb94. Two faults that the exact check of the random runs found, design review findings B4 and B5, were then fixed in the task table and the crossbar, both at the top. The partition's RTL is unchanged. Runs bank-16 and top-30, whose figures this README gives, were built from the RTL before that fix, and the top has not been rebuilt with it yet. The bench reaches 99.9% of its lines and 99.0% of its branches, and both levels pass the mutant bars. From here on an RTL change needs a reason from a report, the design review or a failing test, and CI checks coverage on every change. Finding B1 of the design review, a burst of begins that name a parent, was fixed in the interface specification (section Verdict) and not in the RTL. The child list's single port takes one such begin every other cycle, so the interface now adds two cycles for each begin ahead at the task table. Test `begin_burst` checks that bound. It runs outside `signoff run`, whose list of twelve bench runs is full, with `make bench-extra` in CI and in `make signoff`.
+The RTL was frozen at commit 0edcb94. Two faults that the exact check of the random runs found, design review findings B4 and B5, were then fixed in the task table and the crossbar, both at the top, and release 1.0 holds that fix. The partition's RTL is unchanged. The bench reaches 99.9% of the top's lines and 99.0% of its branches, and both levels pass the mutant bars. From here on an RTL change needs a reason from a report, the design review or a failing test, and CI checks coverage on every change. Finding B1 of the design review, a burst of begins that name a parent, was fixed in the interface specification (section Verdict) and not in the RTL. The child list's single port takes one such begin every other cycle, so the interface now adds two cycles for each begin ahead at the task table. Test `begin_burst` checks that bound. It runs outside `signoff run`, whose list of twelve bench runs is full, with `make bench-extra` in CI and in `make signoff`.
 
 ## Open items
 
-The block is not signed off. `signoff/pending` lists each miss with its figure and cause. Runs bank-16 and top-30 are described in `runs/release_clean_eco.rst`, the earlier clean run bank-15 and top-28 in `runs/release_clean.rst`, the ECO's development in `runs/release_eco.rst`, and earlier runs in the records that `runs/README.rst` lists.
+The top is not signed off. `signoff/pending` lists each miss with its figure and cause. The release build is described in `runs/release_1_0.rst`, the first build with the fix of B4 and B5 (bank-17 and top-32) in `runs/release_fixes.rst`, the last build before it (bank-16 and top-30) in `runs/release_clean_eco.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
-- The top with the fix of B4 and B5 (run top-32) misses setup by 11.4 ps at SS, from a verdict queue entry of the crossbar to the walker's log count, and hold by 5.5 ps at FF on the input `task_commit_valid`, after its ECO. Its tree stage needed 7,033 hold buffers against top-30's 3,775. Closing it is the next work, and the release run follows it.
-- The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-30), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.64% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.83% and 0.93% up to the partitions' straps (runs top-24, top-28 and top-30). The partition alone drops 0.31% against its 1%. The check gave the same figures again with signoff 1.6d on top-29 and top-30.
-- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-32, with stronger relays on the macros' clock feeds, its skew is 167.6 ps at SS and 103.2 ps at FF, and its insertion delay 745.6 ps and 457.6 ps, counted to the partitions' latest registers (top-30: 194.8/121.4 and 680.9/420.8 ps). The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um, and the derates add a tenth of the insertion to the skew. The reworks are in `runs/top_clock_tree.rst`.
-- Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). On `task_report_ready` it then timed a 113 um net on its pins alone, over-repaired one hold path by 29 ps and cost setup 53 ps where it estimated 17 ps. The ECO's timing pass swaps cells to their LVT twins until setup has a 15 ps margin, which gives back that loss (+13.7 ps on top-30).
-- Flat timing (`make flat-timing`) passes on top-30 with +2.9 ps of setup at the slow corner, on the input path from `task_report_ready` to the register port's commit clock gate. It reads the top's input paths about 11 ps tighter than sign-off because of the reference of the port budget, the mean clock arrival at the registers: sign-off takes the mean over the top's own registers, with the partitions seen through their timing views, and the flat session over every register of the hierarchy. The flat reference arrives 11.1 ps later at the slow corner (traced on top-24). Hold is met flat, at +12.6 ps at the slow corner and +5.1 ps at the fast one.
+- The top misses setup by 11.5 ps at SS on 3 endpoints (23.6 ps in all, run top-33). The worst path runs from a verdict queue entry of the crossbar to the walker's log count. Its launch registers sit behind a clock gate and their clock comes 95 ps after the capture register's, so with the two clocks level the path would meet setup by 83 ps. The second, the input `task_report_ready` to the register port's abort clock gate (-9.9 ps), has its port budget taken at a clock arrival 166 ps later than the gate's own clock. The ECO's sizing finds no move on these paths, and a later capture clock would take the walker register's hold to +4.2 ps (ECO trials top-32b to top-32d in `runs/release_1_0.rst`). Hold is met at every corner. The ECO now reads the routed parasitics before the constraints, which fixed its hold repair (design review V6). The tree stage and global routing still read the constraints first, and the tree's root buffer is a BUFx8 (V7); both would change the whole top's layout and are left for the next build.
+- The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-33), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.61% on VDD and 1.63% on VSS for both levels together against the 3% per rail of the requirements, and 0.84% and 0.93% up to the partitions' straps (run top-33; top-24 to top-30 read 1.64% and 1.63%). The partition alone drops 0.31% against its 1%. The sign-off check gave the same figures again with signoff 1.6d on top-29 to top-33.
+- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-33 its skew is 167.7 ps at SS and 103.2 ps at FF, and its insertion delay 745.5 ps and 457.6 ps, set by its own ungated registers (top-30: 194.8/121.4 and 680.9/420.8 ps, set by the partitions). The tree builder's latency balancing puts eight delay buffers ahead of the ungated tree, three more than on top-30, because the fix of B4 and B5 spread the gated units' registers in placement. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um, and the derates add a tenth of the insertion to the skew. The breakdown and the reworks are in `runs/top_clock_tree.rst`.
+- Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). On `task_report_ready` it then timed a 113 um net on its pins alone, over-repaired one hold path by 29 ps and cost setup 53 ps where it estimated 17 ps. The ECO's timing pass swaps cells to their LVT twins until setup has a 15 ps margin, which gave back that loss on top-30 (+13.7 ps). On top-33 the 49 swaps left the worst path where it was, because its cells were LVT already.
+- Flat timing (`make flat-timing`) on top-33 misses setup by 11.5 ps at the slow corner on the same verdict queue paths as sign-off, 2 endpoints and 13.7 ps in all. Hold is met flat in both modes (+5.6 ps at SS and +2.1 ps at FF in func). The input path from `task_report_ready` to the register port's abort clock gate meets setup flat (+2.6 ps) where sign-off reads -9.9 ps, because the two take the port budget at different references: sign-off at the mean clock arrival over the top's own registers, with the partitions seen through their timing views, and the flat session at the mean over every register of the hierarchy.
 - The partition's hold margin is +4.3 ps at the fast corner, the thinnest of either level.
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
-- The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,665 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
+- The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,305 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
-- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The runs `core_resets` and `reg_resets` and the register traffic are still judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Design review B7, a first touch that waits behind log overflows in other banks for up to 18 cycles against 12, is open. Its test `append_wait` runs with `make bench-misses` in `make signoff` and fails with 39 verdicts over the bound. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. It fails on design review finding B3: `rst_n` alone, asserted while a register access's acknowledge is crossing into `reg_clk`, makes `reg_ack` rise with the reset values of `reg_error` and `reg_rdata`, so a refused access reads as accepted (2 of 37 resets). The RTL is not changed for it yet. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
+- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The runs `core_resets` and `reg_resets` and the register traffic are still judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Design review B7, a first touch that waits behind log overflows in other banks for up to 18 cycles against 12, is open. Its test `append_wait` runs with `make bench-misses` in `make signoff` and fails with 39 verdicts over the bound. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. It fails on design review finding B3: `rst_n` alone, asserted while a register access's acknowledge is crossing into `reg_clk`, makes `reg_ack` rise with the reset values of `reg_error` and `reg_rdata`, so a refused access reads as accepted (1 of 37 resets on the release build, a write to `STATUS`). The RTL is not changed for it yet. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
 ## Hand-off views
