@@ -6,7 +6,7 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its build is one clean `make signoff THREADS=12` from a fresh clone of 289a142, which holds the same RTL, constraints, flow and checks as the release commit (runs bank-18 and top-33, `runs/release_1_0.rst`). The release commit adds the run records, the pending list and the recorded figures (`runs/signoff.csv`) of that build. Each level was then judged with `signoff run --release`.
+Release 1.0 is commit 05af3fd, tagged `release-1.0`. Its build is one clean `make signoff THREADS=12` from a fresh clone of 289a142, which holds the same RTL, constraints, flow and checks as the release commit (runs bank-18 and top-33, `runs/release_1_0.rst`). The release commit adds the run records, the pending list and the recorded figures (`runs/signoff.csv`) of that build. Each level was then judged with `signoff run --release`.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -18,7 +18,7 @@ The partition `cdu_bank` is signed off. The top `cdu` is not, and its release ru
 The release is rebuilt from a clean checkout with:
 
 ```
-git clone <repository> cdu && cd cdu && git checkout release-1.0
+git clone <repository> cdu && cd cdu && git checkout 05af3fd
 make signoff THREADS=12
 signoff run signoff/cdu_bank.toml --release --out build/release/cdu_bank
 signoff run signoff/cdu.toml --release --out build/release/cdu
