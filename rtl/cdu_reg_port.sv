@@ -3,6 +3,10 @@
 // synchronized into clk, and the held data is read only while the
 // synchronized request is 1. The access is done in clk, the acknowledge is
 // synchronized back, and read data is captured in reg_clk when it rises.
+// After a core reset the clk side does no access until it has seen the
+// request low, and tells the reg_clk side so through a third synchronizer.
+// The reg_clk side then takes no acknowledge and drops a request that is not
+// yet acknowledged, so the access is sent again and done after the reset.
 module cdu_reg_port (
   input  logic        clk,
   input  logic        reset,
@@ -39,18 +43,23 @@ module cdu_reg_port (
   logic        request_load;
   logic        request_clk;
   logic        ack_sync;
+  logic        restart_clk_domain;
+  logic        restart_sync;
+  logic        take;
   logic        ack_clk_domain;
   logic [31:0] rdata_clk_domain;
   logic        error_clk_domain;
 
   // The data follows the inputs until the request is registered and is then
   // held, so it is captured on the same edge as the request, whichever edge
-  // that is.
+  // that is. A reset clears the request first and the data one edge later, as
+  // a falling request does, so the data never changes while the clk side may
+  // still read it.
   assign request_load = !request;
 
   cdu_clock_gate u_request_gate (
     .clk(reg_clk),
-    .enable(request_load | reg_reset),
+    .enable(request_load),
     .scan_en(scan_en),
     .gated_clk(request_clk)
   );
@@ -73,8 +82,17 @@ module cdu_reg_port (
     .sync_out(ack_sync)
   );
 
+  cdu_sync u_restart_sync (
+    .clk(reg_clk),
+    .async_in(restart_clk_domain),
+    .sync_out(restart_sync)
+  );
+
   // The acknowledge falls only when both the request and the returned
-  // acknowledge are low, so a clk-only reset cannot make it fall early.
+  // acknowledge are low, so a clk-only reset cannot make it fall early. While
+  // the clk side restarts, a request not yet acknowledged is held low.
+  assign take = ack_sync && request && !reg_ack && !restart_sync;
+
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       request <= 1'b0;
@@ -82,8 +100,8 @@ module cdu_reg_port (
       reg_rdata <= 32'd0;
       reg_error <= 1'b0;
     end else begin
-      request <= reg_req;
-      if (ack_sync && request && !reg_ack) begin
+      request <= reg_req && (reg_ack || !restart_sync);
+      if (take) begin
         reg_ack <= 1'b1;
         reg_rdata <= rdata_clk_domain;
         reg_error <= error_clk_domain;
@@ -103,7 +121,18 @@ module cdu_reg_port (
     .sync_out(request_sync)
   );
 
-  assign perform = request_sync & !ack_clk_domain;
+  assign perform = request_sync & !ack_clk_domain & !restart_clk_domain;
+
+  // Set by a core reset, and cleared once the request is seen low, so that no
+  // request held across the reset is done until the reg_clk side sends it
+  // again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_clk_domain <= 1'b1;
+    end else if (!request_sync) begin
+      restart_clk_domain <= 1'b0;
+    end
+  end
 
   // counters
   logic [31:0] abort_count;
@@ -199,18 +228,21 @@ module cdu_reg_port (
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_clk_domain <= 1'b0;
-      rdata_clk_domain <= 32'd0;
-      error_clk_domain <= 1'b0;
       hash_ctrl <= 13'd0;
     end else begin
-      ack_clk_domain <= request_sync;
-      if (perform) begin
-        rdata_clk_domain <= read_value;
-        error_clk_domain <= access_error;
-        if (hash_write) begin
-          hash_ctrl <= request_wdata;
-        end
+      ack_clk_domain <= request_sync & !restart_clk_domain;
+      if (perform && hash_write) begin
+        hash_ctrl <= request_wdata;
       end
+    end
+  end
+
+  // The result is not reset: an acknowledge that reached the reg_clk side
+  // before the reset did is taken there with the result it was sent with.
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      rdata_clk_domain <= read_value;
+      error_clk_domain <= access_error;
     end
   end
 

@@ -5,7 +5,8 @@
 // appends itself to its parent's child list by a read-modify-write. Verdicts
 // that recorded a new entry are taken one per cycle into the append register
 // and written to the log in the next cycle. A ninth line marks the task for
-// abort and sends a rollback probe for that line instead.
+// abort, and its rollback probe for that line waits in a slot of its bank
+// while the log append goes on.
 module cdu_task_table (
   input  logic              clk,
   input  logic              reset,
@@ -331,10 +332,27 @@ module cdu_task_table (
   logic        append_overflow;
   logic        append_write;
 
+  // A ninth line leaves the append at once and its rollback waits in its
+  // bank's overflow slot. A bank's heads are not taken while its slot is full
+  // or about to be filled, so the slot of a ninth line is always free and an
+  // overflow never holds the log append of another bank.
+  logic [3:0] overflow_slot_valid;
+  logic [3:0] overflow_slot_block;
+  logic [3:0] head_open;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      overflow_slot_block[b] = overflow_slot_valid[b] |
+                               (append_valid && append_overflow && append_bank == 2'(b));
+    end
+  end
+
+  assign head_open = head_first & ~overflow_slot_block;
+
   // The walker's count read shares the read of a verdict being taken, not the
   // append itself, because the walked task has no verdict left to append.
-  assign append_go = append_valid && !walker_log_read && overflow_state == OVERFLOW_IDLE;
-  assign append_load = head_first != 4'd0 && (!append_valid || append_go) && !walker_count_read;
+  assign append_go = append_valid && !walker_log_read;
+  assign append_load = head_open != 4'd0 && (!append_valid || append_go) && !walker_count_read;
 
   // The choice is one-hot and the round-robin order only masks it, so the
   // late head flags pass one gate before they select the heads.
@@ -344,12 +362,12 @@ module cdu_task_table (
     for (int b = 0; b < 4; b++) begin
       logic [1:0] place;
       place = 2'(b) - append_priority;
-      append_select[b] = head_first[b];
+      append_select[b] = head_open[b];
       for (int c = 0; c < 4; c++) begin
         logic [1:0] other;
         other = 2'(c) - append_priority;
         if (other < place) begin
-          append_select[b] = append_select[b] & !head_first[c];
+          append_select[b] = append_select[b] & !head_open[c];
         end
       end
     end
@@ -450,13 +468,63 @@ module cdu_task_table (
     end
   end
 
-  // overflow: read the timestamp, then send the rollback probe
-  logic overflow_start;
-  logic overflow_table_read;
-  logic overflow_epoch;
-  logic overflow_clk;
+  // overflow: park the rollback in the bank's slot, then take the slots in
+  // turn, read the task's timestamp and send the rollback probe
+  logic        overflow_park;
+  logic [3:0]  overflow_fill;
+  logic [3:0][7:0]  overflow_slot_task;
+  logic [3:0][34:0] overflow_slot_line;
+  logic [3:0]  overflow_slot_epoch;
+  logic [1:0]  overflow_priority;
+  logic [3:0]  overflow_select;
+  logic [1:0]  overflow_choice;
+  logic        overflow_start;
+  logic        overflow_table_read;
+  logic        overflow_epoch;
+  logic        overflow_clk;
 
-  assign overflow_start = append_go & append_overflow;
+  assign overflow_park = append_go & append_overflow;
+
+  always_comb begin
+    overflow_fill = 4'd0;
+    overflow_fill[append_bank] = overflow_park;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_overflow_slot
+    logic slot_clk;
+
+    cdu_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(overflow_fill[b]),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      overflow_slot_task[b] <= append_task;
+      overflow_slot_line[b] <= append_line;
+      overflow_slot_epoch[b] <= append_epoch;
+    end
+  end
+
+  // round-robin choice among the full slots, as for the append
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] place;
+      place = 2'(b) - overflow_priority;
+      overflow_select[b] = overflow_slot_valid[b];
+      for (int c = 0; c < 4; c++) begin
+        logic [1:0] other;
+        other = 2'(c) - overflow_priority;
+        if (other < place) begin
+          overflow_select[b] = overflow_select[b] & !overflow_slot_valid[c];
+        end
+      end
+    end
+    overflow_choice = {overflow_select[3] | overflow_select[2], overflow_select[3] | overflow_select[1]};
+  end
+
+  assign overflow_start = overflow_state == OVERFLOW_IDLE && overflow_slot_valid != 4'd0;
   assign overflow_table_read = overflow_state == OVERFLOW_READ && !write_valid;
 
   cdu_clock_gate u_overflow_gate (
@@ -467,20 +535,26 @@ module cdu_task_table (
   );
 
   always_ff @(posedge overflow_clk) begin
-    overflow_probe_bank <= append_bank;
-    overflow_probe_task <= append_task;
-    overflow_probe_line <= append_line;
-    overflow_epoch <= append_epoch;
+    overflow_probe_bank <= overflow_choice;
+    overflow_probe_task <= overflow_slot_task[overflow_choice];
+    overflow_probe_line <= overflow_slot_line[overflow_choice];
+    overflow_epoch <= overflow_slot_epoch[overflow_choice];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       overflow_state <= OVERFLOW_IDLE;
+      overflow_slot_valid <= 4'd0;
+      overflow_priority <= 2'd0;
       overflow_mark_valid <= 1'b0;
       overflow_mark_task <= 8'd0;
       overflow_probe_timestamp <= 32'd0;
     end else begin
-      overflow_mark_valid <= overflow_start;
+      overflow_slot_valid <= (overflow_slot_valid & ~(overflow_select & {4{overflow_start}})) | overflow_fill;
+      if (overflow_start) begin
+        overflow_priority <= overflow_choice + 2'd1;
+      end
+      overflow_mark_valid <= overflow_park;
       overflow_mark_task <= append_task;
       case (overflow_state)
         OVERFLOW_IDLE: begin

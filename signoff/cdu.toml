@@ -41,8 +41,8 @@ reason = "HASH_CTRL, the only writable register, holds bits 12 to 0 and reads 0 
 # Clock-domain crossings of the register port and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.ack_clk_domain"]
-reason = "request and acknowledge of the four-phase handshake, each through a two-stage synchronizer"
+from = ["u_reg_port.request", "u_reg_port.ack_clk_domain", "u_reg_port.restart_clk_domain"]
+reason = "request and acknowledge of the four-phase handshake, and the core reset's restart flag, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -66,7 +66,7 @@ reason = "held in reg_clk while the request is high, and read in clk only while 
 scheme = "qualified"
 from = ["u_reg_port.rdata_clk_domain", "u_reg_port.error_clk_domain"]
 to = ["u_reg_port.reg_rdata", "u_reg_port.reg_error"]
-reason = "held in clk from the access until the request falls, and captured in reg_clk only in the cycle the synchronized acknowledge rises"
+reason = "held in clk from the access until the request falls, through a core reset too, and captured in reg_clk only in the cycle the synchronized acknowledge rises"
 
 [[mode]]
 name = "func"
