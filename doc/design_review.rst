@@ -54,8 +54,9 @@ placed-design check in CI.
      - serious
      - A way is taken only when every task on it is later than the requester,
        and then all of them are aborted. Otherwise the request is refused for
-       capacity. Non-speculative reads and writes let the earliest live task
-       access a line without recording it, so that task always finishes.
+       capacity. Non-speculative reads and writes let the one task that the
+       interface allows to send them access a line without recording it, so
+       that task always finishes.
      - ``review`` case ``r3``
    * - R4
      - Child C of parent P is aborted and its ID is reused under another

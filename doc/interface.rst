@@ -13,7 +13,9 @@ Ports
 -----
 
 All ports but the register port are in the ``clk`` domain. The register port
-is in the ``reg_clk`` domain, which is asynchronous to ``clk``.
+is in the ``reg_clk`` domain, which is asynchronous to ``clk``. ``reg_clk`` may
+run at any rate up to 100 MHz, and may stop while ``reg_req`` and ``reg_ack``
+are both 0.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +212,9 @@ raises valid it holds valid and data until the request is accepted.
      - Refused with status error
 
 The timestamp of a begin is the new task's timestamp. Line bits 36:9 of a
-begin are ignored. Non-speculative ops are meant for the earliest live task,
-which the task unit knows. They need no record slot, so that task can always
-finish.
+begin are ignored. Non-speculative ops are sent only under the rule for them
+in section Rules for the task unit. They need no record slot, so a task that
+sends them under that rule can always finish.
 
 Verdict
 -------
@@ -328,16 +330,17 @@ follows, in this order.
    capacity. Where several entries share the latest timestamp, which of them
    is aborted is free.
 4. New line. If the line is not in its set and a way is empty, the line takes
-   it and the request is granted. If both ways hold lines, a way whose every
-   entry is later than t is chosen (way 0 before way 1), all its tasks are
-   aborted, and the request is refused for capacity. Otherwise the request is
-   refused for capacity.
+   the lowest empty way and the request is granted. If both ways hold lines, a
+   way whose every entry is later than t is chosen (way 0 before way 1), all
+   its tasks are aborted, and the request is refused for capacity. Otherwise
+   the request is refused for capacity.
 
 Entries of aborted tasks stay in place until their abort is walked, so an
 abort never hides an uncommitted write. An earlier task that meets such an
-entry sees it as any other. A refused task retries. The earliest live task
-retries with non-speculative ops, which are compared as in step 1 and then
-granted without being recorded or logged.
+entry sees it as any other. A refused task retries. The task that may send
+non-speculative ops (section Rules for the task unit) retries with them, and
+they are compared as in step 1 and then granted without being recorded or
+logged.
 
 A lookup aborts at most three tasks. Conflicts are decided on the record as
 it stands when the lookup reads it. Two lookups of one line from different
@@ -366,10 +369,12 @@ Log and overflow
 Each granted speculative access that records a new entry appends the line to
 the task's access log, which holds eight lines. The ninth distinct line has
 already been recorded in its bank when the log is found full. The task is then
-aborted, the verdict is log overflow, and that line's record is removed by a
-rollback before the request completes. A task that needs more than eight
-lines can never commit speculatively, and its core must rerun it when it is
-the earliest live task, with non-speculative ops.
+aborted, the verdict is log overflow, and a rollback of that line follows.
+Until it has run, the record is an entry of an aborted task, and a later
+access of the same task may merge into it. A task that needs more than eight
+lines can never commit speculatively, and its core must rerun it with
+non-speculative ops once the rule for them allows it (section Rules for the
+task unit).
 
 Aborts
 ------
@@ -416,6 +421,7 @@ Reports
      - task
      - Task ID
 
+``task_report_valid`` and ``task_report_data`` hold until the report is taken.
 A report is sent only when every record of the task is gone. The task's ID is
 free from the edge that transfers the report, so a begin of the same ID can be
 accepted in the next cycle. Exactly one report is sent for each task that
@@ -433,10 +439,16 @@ closes a race that the CDU cannot see.
   finished when its core sends no more requests for it and has every verdict
   of it. Equal timestamps never conflict, so only a finished task can no
   longer start an abort that reaches T.
+* Non-speculative ops are sent only by the live task whose timestamp is
+  earlier than every other live task's, and no task begins at or before that
+  timestamp until that task's report. Ops that are never recorded cannot be
+  rolled back, so no task that could abort that task, or that could have seen
+  its data out of order, may exist while it sends them.
 * A begin's timestamp is later than that of every task whose commit has been
-  offered, and never earlier than its parent's. A rollback aborts tasks with
-  an equal timestamp, so a new task with the timestamp of a committed one
-  could otherwise abort a task whose data the committed task used.
+  offered since no task was last live, and never earlier than its parent's. A
+  rollback aborts tasks with an equal timestamp, so a new task with the
+  timestamp of a committed one could otherwise abort a task whose data the
+  committed task used.
 * An ID is reused only after its report, when the old task's core has stopped
   sending requests with the ID, every request naming the ID as task or parent
   has its verdict, and every commit offered for the ID has been accepted.
@@ -488,16 +500,18 @@ most 12 ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising.
 
 Any other address, and a write to a read-only register, returns
 ``reg_error`` = 1 and ``reg_rdata`` = 0 and changes nothing. A read returns
-``reg_error`` = 0.
+``reg_error`` = 0. ``reg_rdata`` of an accepted write is free.
 
 The bank of a line is ``line[1:0]`` XOR the 2-bit groups ``line[11+2k:10+2k]``
 for each k from 0 to 12 whose ``HASH_CTRL`` bit k is 1. The set is
 ``line[9:2]``. A write to ``HASH_CTRL`` is refused with ``reg_error`` = 1 while
 a task is live (running, aborting or committing) or any request or probe is
 in flight, because lines already recorded would be looked up in the wrong
-bank. ``STATUS`` counts live tasks; walker busy is 1 while an abort or commit
-is waiting or being walked; initialised is 1 once the banks have cleared their
-memories after reset.
+bank. The check is made in one ``clk`` cycle during the access, so a write
+that races a begin, a request or a report may go either way. ``STATUS``
+counts live tasks; walker busy is 1 while an abort or commit is waiting or
+being walked, and until its report is taken; initialised is 1 once the banks
+have cleared their memories after reset.
 
 Resets
 ------

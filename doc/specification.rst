@@ -426,11 +426,19 @@ touches per lookup and r lookups per cycle, the limits are as follows.
      - r <= 2
      - r (1 + f) <= 2
 
-Take tasks that read and then write each of their lines, and commit. Then f is
-1/2. With no walk running the log takes one append per cycle at r = 2, so the
-peak holds. With commits running the log limits r to 1/(2 f) = 1 lookup per
-cycle, and the banks would allow 2/(1 + f) = 1.33, so the rate falls to about
-1,000 per 1,000 cycles. First touches wait for the log port in a four-place verdict queue per bank
+Take tasks that read and then write each of their l lines, and commit. Then f
+is 1/2. With no walk running the log takes one append per cycle at r = 2, so
+the peak holds. With commits running the log would allow r = 1/(2 f) = 1
+lookup per cycle and the banks 2/(1 + f) = 1.33, but the abort walker binds
+first. The task unit offers a commit only once every earlier task has its
+report (interface specification, section Rules for the task unit), so commits
+are walked one at a time, and each task brings at most 2 l lookups per commit.
+With W cycles from the start of one commit's walk to the start of the next, r
+is at most 2 l / W. A walk takes at least 9 cycles and sends one probe for each
+logged line, and it first drains the requests in flight. The workload run,
+whose tasks read and write eight lines each, records 380 lookups per 1,000
+cycles with commits running (run top-33), so W is about 42 cycles there.
+First touches wait for the log port in a four-place verdict queue per bank
 at the top, and a lookup goes to a bank only while its verdict has a place
 there, so a full queue stops that bank's traffic and then the ports. The
 workload run reports the rate with commits running as a second, recorded
@@ -672,10 +680,10 @@ queues and the probes on their way) are bounded by the queues they count.
 Timestamps are never counted inside the CDU. They are compared as plain
 32-bit unsigned numbers, so 0 is the earliest timestamp and FFFFFFFF the
 latest, and a rollback at FFFFFFFF still aborts a reader with an equal
-timestamp. The CDU keeps no timestamp once a task's report is out, so the task
-unit may start its timestamps again from 0 when no task is live. It must not
-wrap them at any other time, because a new task would then be taken as
-earlier than every live task. No bench run covers such a restart. Request
+timestamp. The CDU keeps no timestamp once a task's report is out, so the rule
+for begins (interface specification, section Rules for the task unit) lets
+the task unit start its timestamps again from 0 once no task is live. No
+bench run covers such a restart. Request
 tags and task IDs are chosen outside the CDU and are only carried.
 
 The bench run ``wraps`` takes each of these across its wrap and checks the
