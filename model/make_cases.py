@@ -1724,9 +1724,12 @@ def sweep_wraps(v):
     v.end()
 
 
+# First touches of an idle bank while log overflows in the other banks hold
+# the log append (design review B7). The interface bounds such a verdict at
+# 12 cycles, so the first touch must not wait for the overflows' timestamp
+# reads and rollback probes.
+
 def append_wait(v):
-    """A first touch of an idle bank while log overflows in the other banks
-    hold the log append (design review B7)."""
     over = [0x61, 0x62, 0x63, 0x65, 0x66, 0x67]
     for start in range(0, 40, 3):
         for lead in (0, 2, 4, 6):
@@ -1743,6 +1746,69 @@ def append_wait(v):
             v.req(0, READ, 0x60, 100, line(0, 0x40), start=start)
             v.sync()
             v.wait()
+
+    # Writes of a ninth line in banks 1 to 3 from ports 1 to 3, one or three
+    # per bank, and a cycle later a write of a new line in bank 0 from port 0.
+    # Bank 0 comes last in the append's round-robin order. Each case runs
+    # twice, the second time one cycle later, to move the requests against
+    # the banks' read cycle.
+    for count, name in ((1, "one"), (3, "three")):
+        v.case(f"append_wait_overflows_{name}_per_bank")
+        for phase in range(2):
+            overflow_round(v, 0x10 + phase, count, offset=-1, start=1 + phase, pointer=1, base=1000 + 0x10 * phase)
+
+    # Every count from 1 to 4 and offset from -4 to +8 cycles, each with both
+    # starts, as rounds of one case. The append's round-robin pointer turns
+    # with the round, so that every offset and start meets it in each of its
+    # four places. The first toucher's ID gives the round:
+    # 80 + 20 x (count - 1) + 10 x phase + offset + 4, in hexadecimal.
+    v.case("append_wait_overflow_sweep")
+    round_number = 0
+    for count in range(1, 5):
+        for phase in range(2):
+            for offset in range(-4, 9):
+                toucher = 0x80 + 0x20 * (count - 1) + 0x10 * phase + offset + 4
+                pointer = (count - 1 + offset + 4 + 2 * phase) % 4
+                overflow_round(v, toucher, count, offset, start=4 + phase, pointer=pointer,
+                               base=1000 + 0x10 * round_number)
+                round_number += 1
+    v.end()
+
+
+def overflow_round(v, toucher, count, offset, start, pointer, base):
+    """Port b writes a ninth line of count tasks into bank b, for b = 1 to 3,
+    from offset cycles after port 0 writes a new line of toucher in bank 0."""
+    helper = 0x30
+    overflowing = [0x20 + 4 * number + bank for number in range(count) for bank in (1, 2, 3)]
+    timestamps = {task: base + 1 + number for number, task in enumerate(overflowing)}
+
+    # eight logged lines per task in its own bank
+    v.req(0, BEGIN, helper, base - 1, 0)
+    v.req(0, BEGIN, toucher, base, 0)
+    for task in overflowing:
+        v.req(task % 4, BEGIN, task, timestamps[task], 0)
+    v.sync()
+    for task in overflowing:
+        for index in range(8):
+            v.req(task % 4, READ, task, timestamps[task], line(task % 4, 0x40 + 8 * (task // 4 - 8) + index))
+    v.sync()
+
+    # The helper's first touch is the last append before the overflows, so
+    # the append's round-robin pointer is left at pointer. The helper is
+    # committed at once, so that no probe of bank 0 stays possible and the
+    # bench holds the first touch to the bound of an idle bank.
+    v.req(0, READ, helper, base - 1, line((pointer - 1) % 4, 0x70))
+    v.sync()
+    v.commit(helper)
+    v.wait()
+
+    # overflows and the first touch
+    for task in overflowing:
+        v.req(task % 4, WRITE, task, timestamps[task], line(task % 4, 0x60 + task // 4 - 8), start=start + offset)
+    v.req(0, WRITE, toucher, base, line(0, toucher), start=start)
+    v.sync()
+    v.commit(toucher)
+    v.wait()
 
 
 def wraps(v):
