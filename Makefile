@@ -294,7 +294,7 @@ four-state-resets:
 .PHONY: four-state four-state-resets
 
 # Bench tests outside the sign-off run list, which holds twelve runs at most
-BENCH_EXTRA := begin_burst walker_begins wraps
+BENCH_EXTRA := begin_burst walker_begins wraps append_wait
 bench-extra:
 	status=0; for test in $(BENCH_EXTRA); do \
 	  $(PYTHON) scripts/bench_run.py --test $$test --out $(BUILD)/bench_extra/$$test || status=1; \
@@ -304,7 +304,7 @@ bench-extra:
 
 # Bench tests of open design review findings, which fail until the finding is fixed; listed in
 # signoff/pending and run by make signoff
-BENCH_MISSES := append_wait
+BENCH_MISSES := overflow_own_bank
 bench-misses:
 	status=0; for test in $(BENCH_MISSES); do \
 	  $(PYTHON) scripts/bench_run.py --test $$test --out $(BUILD)/bench_misses/$$test || status=1; \

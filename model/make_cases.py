@@ -1811,6 +1811,69 @@ def overflow_round(v, toucher, count, offset, start, pointer, base):
     v.wait()
 
 
+# A first touch right behind a log overflow in its own bank, while the other
+# three banks overflow within a few cycles (design review B7). The task table
+# takes the overflow slots in turn from the one filled first, and the first
+# touch waits until its bank's slot is taken. The append's round-robin pointer
+# and the cycle of the own bank's ninth line set that order, and the sweep
+# has each bank's slot taken first, second, third and last. The first touch
+# comes one or two cycles behind the ninth line. At one cycle the bank's read
+# cycle may take the first touch first, and at two it always goes second.
+
+def overflow_own_bank(v):
+    for bank in range(4):
+        for pointer in range(4):
+            for own in range(3, 7):
+                for lag in (1, 2):
+                    v.case(f"overflow_own_bank_b{bank}_p{pointer}_o{own}_l{lag}")
+                    own_bank_round(v, bank, pointer, own, lag)
+    v.end()
+
+
+def own_bank_round(v, bank, pointer, own, lag):
+    """Every bank gets a ninth line of its own task at cycle 4, except the
+    toucher's bank, which gets it at cycle own. The toucher's first touch
+    follows in that bank lag cycles later, from a port of its own."""
+    helper = 0x30
+    toucher = 0x31
+    overflowing = [0x20 + number for number in range(4)]
+    v.req(0, BEGIN, helper, 99, 0)
+    v.req(1, BEGIN, toucher, 100, 0)
+    for number, task in enumerate(overflowing):
+        v.req(number, BEGIN, task, 101 + number, 0)
+    v.sync()
+
+    # Eight logged lines per task, none of them in the toucher's bank, so that
+    # the first touch's bound counts only the overflow ahead of it.
+    for number, task in enumerate(overflowing):
+        home = number if number != bank else (number + 1) % 4
+        for index in range(8):
+            v.req(number, READ, task, 101 + number, line(home, 0x40 + 8 * number + index))
+    v.sync()
+
+    # The helper's first touch is the last append before the round and leaves
+    # the append's round-robin pointer at pointer.
+    v.req(0, READ, helper, 99, line((pointer - 1) % 4, 0x70))
+    v.sync()
+    v.commit(helper)
+    v.wait()
+
+    # The toucher's bank's ninth line shares a port with that of the bank
+    # opposite, so that the first touch has a port of its own.
+    shared = (bank + 2) % 4
+    requests = []
+    for number, task in enumerate(overflowing):
+        port = shared if number == bank else number
+        start = own if number == bank else 4
+        requests.append((start, number != bank, port, task, 101 + number, line(number, 0x60 + number)))
+    requests.append((own + lag, True, bank, toucher, 100, line(bank, 0x78)))
+    for start, _, port, task, timestamp, target in sorted(requests):
+        v.req(port, WRITE, task, timestamp, target, start=start)
+    v.sync()
+    v.commit(toucher)
+    v.wait()
+
+
 def wraps(v):
     counter_wraps(v)
     timestamp_wraps(v)
@@ -1836,6 +1899,7 @@ def main():
         "walker_begins": (walker_begins,),
         "wraps": (wraps,),
         "append_wait": (append_wait,),
+        "overflow_own_bank": (overflow_own_bank,),
     }
     for name, builders in groups.items():
         vectors = Vectors(name)
