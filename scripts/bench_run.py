@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Runs one test of the top-level testbench outside the sign-off run list, in
 Verilator, with the kit's SRAM models (writes stored plainly, as in the
-four-state simulation). CDU_BENCH_DEPOSIT lets these runs set the counter
-registers near their wrap. Exits 1 unless the run's last line is BENCH PASS."""
+four-state simulation). CDU_BENCH_INSIDE lets these runs reach inside the
+design: to set the counter registers near their wrap, and to check that the
+register port's held request stays still while the clk side may read it. Exits
+1 unless the run's last line is BENCH PASS."""
 
 import argparse
 import json
@@ -52,7 +54,7 @@ def main():
     build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
              "--top-module", design["bench"]["top"], "--Mdir", os.path.join(args.out, "obj"),
-             "-Itb", "-Irtl", "-DCDU_BENCH_DEPOSIT", "-j", "2"] + sources
+             "-Itb", "-Irtl", "-DCDU_BENCH_INSIDE", "-j", "2"] + sources
     log = os.path.join(args.out, "build.log")
     with open(log, "w") as handle:
         if subprocess.call(build, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT):

@@ -170,7 +170,8 @@ module cdu_tb;
   longint release_cycle = 0;
   bit measure_uncontended = 1'b0;
   int reg_limit = REG_ACCESS_LIMIT;
-  realtime reg_ack_time = 0;
+  realtime reg_ack_rise = 0;
+  realtime rst_n_fall = 0;
   logic [12:0] hash_ctrl = '0;
   bit hold_reports = 1'b0;
   bit random_report_ready = 1'b0;
@@ -906,6 +907,34 @@ module cdu_tb;
 
   // register port
 
+  // held request
+  // The clk side may read the held write bit, address and data on any clk
+  // edge from the synchronized request to its acknowledge, so they must not
+  // change before or after such an edge, whichever reset comes. The check
+  // looks inside the design, so only scripts/bench_run.py builds it, as it
+  // does the counter deposit.
+`ifdef CDU_BENCH_INSIDE
+  bit held_open = 1'b0;
+  logic [17:0] held_request = '0;
+
+  always @(posedge clk) begin
+    bit open;
+    logic [17:0] request;
+    open = dut.u_reg_port.request_sync && !dut.u_reg_port.ack_clk_domain;
+    request = {dut.u_reg_port.request_write, dut.u_reg_port.request_addr, dut.u_reg_port.request_wdata};
+    if ((held_open || open) && request !== held_request) begin
+      fail($sformatf("held register request write %b address %0d data %0d changed to write %b address %0d data %0d while open",
+                     held_request[17], held_request[16:13], held_request[12:0], request[17], request[16:13], request[12:0]));
+    end
+    held_open = open;
+    held_request = request;
+  end
+`endif
+
+  // port edges for the accesses across rst_n
+  always @(posedge reg_ack) reg_ack_rise = $realtime;
+  always @(negedge rst_n) rst_n_fall = $realtime;
+
   task automatic reg_access(input bit write, input logic [3:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output logic error, input bit now = 1'b0);
     int waited;
@@ -919,7 +948,6 @@ module cdu_tb;
       @(posedge reg_clk);
       waited++;
     end while (!reg_ack && waited < 200);
-    reg_ack_time = $realtime;
     if (!reg_ack) fail($sformatf("no reg_ack for address %0d", address));
     else if (waited - 1 > reg_limit) fail($sformatf("reg_ack after %0d reg_clk cycles", waited - 1));
     if ($isunknown({reg_ack, reg_error, reg_rdata})) fail("unknown value on the register port");
@@ -959,10 +987,10 @@ module cdu_tb;
   endtask
 
   // Sets the three counter registers between two clock edges, with the bench's
-  // own counts. Only scripts/bench_run.py defines CDU_BENCH_DEPOSIT, because
+  // own counts. Only scripts/bench_run.py defines CDU_BENCH_INSIDE, because
   // the sign-off runs also simulate netlists, which have no such registers.
   task automatic deposit_counters(input logic [31:0] aborts, input logic [31:0] commits, input logic [31:0] conflicts);
-`ifdef CDU_BENCH_DEPOSIT
+`ifdef CDU_BENCH_INSIDE
     @(negedge clk);
     dut.u_reg_port.abort_count = aborts;
     dut.u_reg_port.commit_count = commits;
@@ -971,7 +999,7 @@ module cdu_tb;
     commit_reports = commits;
     conflict_verdicts = conflicts;
 `else
-    fail($sformatf("counter deposit of %h %h %h needs CDU_BENCH_DEPOSIT", aborts, commits, conflicts));
+    fail($sformatf("counter deposit of %h %h %h needs CDU_BENCH_INSIDE", aborts, commits, conflicts));
 `endif
   endtask
 
@@ -1398,11 +1426,66 @@ module cdu_tb;
     send_queue[0][0].status = GRANTED;
   endtask
 
+  // ready after a reset made outside core_reset
+  task automatic wait_clearing();
+    while (core_in_reset) begin
+      @(posedge clk);
+      if (cycle - release_cycle > CLEAR_LIMIT + 10) begin
+        fail($sformatf("ports not ready %0d cycles after reset", CLEAR_LIMIT + 10));
+        break;
+      end
+    end
+  endtask
+
+  // A refused access stays refused across rst_n, whether it is done before or
+  // after the reset. rst_n falls 0 to 42 ns after reg_req rises, in 250 ps
+  // steps, so that it comes before the access, during it and while its
+  // acknowledge crosses into reg_clk. An accepted read of a nonzero HASH_CTRL
+  // goes first, so that a result left over from it or cleared by the reset
+  // shows as a wrong reg_error or reg_rdata. The clearing after each reset is
+  // not waited for, because no refused access depends on it.
+  task automatic run_refused_across_reset();
+    logic [31:0] rdata;
+    logic error;
+    for (int step = 0; step <= 168; step++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        bit write;
+        logic [3:0] address;
+        realtime fall_ns;
+        write = kind == 0;
+        address = write ? 4'd1 : 4'd9;
+        fall_ns = 0.25 * step;
+        reg_check(1'b1, 4'd0, 32'h0AAA, 0, 1'b0, 0);
+        reg_check(1'b0, 4'd0, 0, 32'h0AAA, 1'b0, 32'hFFFF_FFFF);
+        fork
+          reg_access(write, address, 32'h0AAA, rdata, error);
+          begin
+            @(posedge reg_req);
+            #(fall_ns);
+            rst_n <= 1'b0;
+            core_in_reset = 1'b1;
+            reset_grace = 0;
+            clear_bench_state();
+            repeat (RESET_CYCLES) @(posedge clk);
+            rst_n <= 1'b1;
+            release_cycle = cycle;
+          end
+        join
+        if (error !== 1'b1 || rdata !== 32'd0) begin
+          fail($sformatf("refused register %s %0d with rst_n falling %0.2f ns after reg_req: rdata %h error %b",
+                         write ? "write" : "read", address, fall_ns, rdata, error));
+        end
+      end
+    end
+    wait_clearing();
+  endtask
+
   // rst_n alone: in mid-traffic, across every cycle of a register transfer
   task automatic run_core_resets();
     logic [31:0] rdata;
     logic error;
     longint accepted;
+    realtime crossing_ns;
     random_lines_init();
     core_reset(RESET_CYCLES);
 
@@ -1430,13 +1513,15 @@ module cdu_tb;
       check_counters();
     end
 
-    // A register read or write in progress across rst_n. An access that
-    // the master sees end before the reset acted on the old state. One
-    // still open when rst_n falls must act on the state after the reset.
-    // Within 30 ns of the assertion both are accepted, because the
-    // acknowledge may already be crossing to reg_clk.
+    // A register read or write in progress across rst_n. An access whose
+    // reg_ack rises before rst_n falls acted on the old state. One still open
+    // then must act on the state after the reset, unless its reg_ack rises
+    // less than two reg_clk cycles and four clk cycles after the fall, when
+    // the acknowledge may already have been crossing to reg_clk.
+    crossing_ns = 2.0 * (2.0 * reg_half_ns * 1.0006) + 4.0 * period_ns;
     reg_limit = 80;
     for (int offset = 0; offset < 120; offset += 3) begin
+      realtime ack_time;
       realtime reset_time;
       logic [31:0] after;
       bit write;
@@ -1444,35 +1529,36 @@ module cdu_tb;
       bit open_reset;
       write = (offset / 3) % 2;
       reg_check(1'b1, 4'd0, 32'h0AAA, 0, 1'b0, 0);
-      reset_time = 0;
       fork
         reg_access(write, 4'd0, 32'h0555, rdata, error);
         begin
           @(posedge reg_clk);
           repeat (offset) @(posedge clk);
-          reset_time = $realtime;
           core_reset(RESET_CYCLES);
         end
       join
-      before_reset = reg_ack_time < reset_time;
-      open_reset = reg_ack_time > reset_time + 30.0;
+      ack_time = reg_ack_rise;
+      reset_time = rst_n_fall;
+      before_reset = ack_time < reset_time;
+      open_reset = ack_time >= reset_time + crossing_ns;
       reg_access(1'b0, 4'd0, 0, after, error);
       if (error) fail("HASH_CTRL read refused");
       if (write) begin
         if (error || (before_reset && after != 0) || (open_reset && after != 32'h0555) ||
             !(after inside {32'h0, 32'h0555})) begin
           fail($sformatf("write across rst_n at offset %0d: HASH_CTRL %h after, ack %0t reset %0t", offset, after,
-                         reg_ack_time, reset_time));
+                         ack_time, reset_time));
         end
       end else begin
         if (after != 0 || (before_reset && rdata != 32'h0AAA) || (open_reset && rdata != 0) ||
             !(rdata inside {32'h0, 32'h0AAA})) begin
           fail($sformatf("read across rst_n at offset %0d: read %h, HASH_CTRL %h after, ack %0t reset %0t", offset,
-                         rdata, after, reg_ack_time, reset_time));
+                         rdata, after, ack_time, reset_time));
         end
       end
       hash_ctrl = after[12:0];
     end
+    run_refused_across_reset();
     reg_limit = REG_ACCESS_LIMIT;
     check_counters();
   endtask
@@ -1482,6 +1568,7 @@ module cdu_tb;
     logic [31:0] rdata;
     logic error;
     logic [31:0] previous;
+    int window;
     random_lines_init();
     core_reset(RESET_CYCLES);
 
@@ -1556,6 +1643,50 @@ module cdu_tb;
       wait_requests(STEP_TIMEOUT);
       check_counters();
     end
+
+    // reg_rst_n while a HASH_CTRL write waits behind rst_n. rst_n is released
+    // in every clk cycle from the fall of reg_rst_n to three reg_clk cycles
+    // after its rise, so that the clk side leaves its reset before, while and
+    // after the reg_clk side drops the request and its held data.
+    window = (RESET_CYCLES + 3) * int'(2.0 * reg_half_ns / period_ns);
+    for (int offset = 0; offset < window; offset++) begin
+      logic [31:0] written;
+      written = 32'h1000 | 32'(offset);
+      @(posedge clk);
+      rst_n <= 1'b0;
+      core_in_reset = 1'b1;
+      reset_grace = 0;
+      clear_bench_state();
+      @(posedge reg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= 4'd0;
+      reg_wdata <= written;
+      repeat (4) @(posedge reg_clk);
+      if (reg_ack) fail("reg_ack while rst_n is asserted");
+      fork
+        // reg_req stays up until the last cycle of the reset, so that the
+        // reset and not a falling request clears the request
+        begin
+          reg_rst_n <= 1'b0;
+          repeat (RESET_CYCLES - 1) @(posedge reg_clk);
+          reg_req <= 1'b0;
+          @(posedge reg_clk);
+          reg_rst_n <= 1'b1;
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          rst_n <= 1'b1;
+          release_cycle = cycle;
+        end
+      join
+      wait_clearing();
+      reg_access(1'b0, 4'd0, 0, rdata, error);
+      if (error || (rdata != 0 && rdata != written)) begin
+        fail($sformatf("HASH_CTRL %h after reg_rst_n with rst_n released %0d clk cycles later", rdata, offset));
+      end
+      hash_ctrl = rdata[12:0];
+    end
   endtask
 
   // begins held by the walker
@@ -1609,7 +1740,7 @@ module cdu_tb;
       "core_resets": run_core_resets();
       "reg_resets": run_reg_resets();
       "walker_begins": run_walker_begins();
-      "wraps", "append_wait": run_vectors(test_name);
+      "wraps", "append_wait", "overflow_own_bank": run_vectors(test_name);
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk);

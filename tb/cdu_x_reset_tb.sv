@@ -415,8 +415,9 @@ module cdu_x_reset_tb;
       // register port, clk side
       `KNOWN(dut.u_reg_port.request_sync)
       `KNOWN(dut.u_reg_port.ack_clk_domain)
+      `KNOWN(dut.u_reg_port.restart_clk_domain)
       `KNOWN(dut.u_reg_port.perform)
-      `KNOWN(dut.u_reg_port.error_clk_domain)
+      `KNOWN_IF(dut.u_reg_port.ack_clk_domain, dut.u_reg_port.error_clk_domain)
       `KNOWN(dut.u_reg_port.conflicts)
       `KNOWN_IF(dut.u_reg_port.perform, dut.u_reg_port.access_error)
       `KNOWN_IF(dut.u_reg_port.perform, dut.u_reg_port.hash_write)
@@ -491,6 +492,7 @@ module cdu_x_reset_tb;
       `KNOWN(dut.u_reg_port.request_write)
       `KNOWN(dut.u_reg_port.request_addr)
       `KNOWN(dut.u_reg_port.ack_sync)
+      `KNOWN(dut.u_reg_port.restart_sync)
     end
   end
 
@@ -826,8 +828,9 @@ module cdu_x_reset_tb;
 
   // A read that rst_n interrupts acts on the state after the reset. It reads 0, apart from
   // the initialised bit of STATUS, because no traffic follows that reset before the read is
-  // done. The rising edge of reg_ack is after the reset has cleared the clk side when it
-  // comes more than four clk cycles after rst_n falls.
+  // done. A reg_ack that rises less than two reg_clk cycles and four clk cycles after rst_n
+  // falls may still carry the result from before the reset, because its acknowledge can have
+  // been in the synchronizer when the reset cleared the clk side.
   task automatic register_master();
     logic [31:0] value;
     realtime acknowledged;
@@ -846,7 +849,7 @@ module cdu_x_reset_tb;
       endcase
       register_refused = expected_error === 1'b1;
       register(1'b0, write, address, 0, expected_error, value, acknowledged);
-      if (core_fall_time >= 0.0 && acknowledged > core_fall_time + 4 * CLK_PERIOD && !write &&
+      if (core_fall_time >= 0.0 && acknowledged >= core_fall_time + 2 * REG_PERIOD + 4 * CLK_PERIOD && !write &&
           address != REG_UNUSED && value[9:0] !== 10'd0) begin
         fail($sformatf("read of address %0d after rst_n gave %h", address, value));
       end
