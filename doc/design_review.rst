@@ -237,8 +237,8 @@ case under the new rules.
        commit, and never earlier than its parent's.
      - ``review`` case ``m3`` (the legal variant)
 
-The bench found one more fault after the RTL was written. It was fixed in the
-interface, and the RTL is unchanged.
+These faults were found after the RTL was written, by the bench, by probes
+of the design and by its layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +288,21 @@ following. Each is open unless its fix says otherwise.
      - ``make four-state-resets``
    * - B3
      - ``rst_n`` alone, asserted while the acknowledge of a register access
-       is crossing into ``reg_clk``, clears the access's result in ``clk``
-       before ``reg_clk`` captures it. ``reg_ack`` then rises with
+       was crossing into ``reg_clk``, cleared the access's result in ``clk``
+       before ``reg_clk`` captured it. ``reg_ack`` then rose with
        ``reg_error`` and ``reg_rdata`` at their reset values, so a refused
-       access (a write to ``STATUS``, a read of an unused address) reads as
-       accepted, and the access is done again after the reset.
+       access (a write to ``STATUS``, a read of an unused address) read as
+       accepted, and the access was done again after the reset.
      - serious
-     - Open. Keeping the result through the reset would return the
-       result of the access before the reset, but a refused write to
-       ``HASH_CTRL`` would then be done again after the reset while the
-       master sees it refused. A fix needs the register port's
-       ``reg_clk`` side to learn of the core reset, and the interface to
-       state what a master sees. The RTL stays frozen until that is
-       settled.
-     - ``make four-state-resets`` (fails)
+     - Fixed in the RTL (``cdu_reg_port``) and the interface specification
+       (section Resets). A core reset sets a restart flag, which crosses to
+       ``reg_clk`` through a third synchronizer. The ``reg_clk`` side then
+       takes no acknowledge and sends an access that is not yet acknowledged
+       again, so it is done on the state after the reset. The result
+       registers have no reset, so an acknowledge that crossed before the
+       flag carries its own result. The interface states that window, two
+       ``reg_clk`` cycles and four ``clk`` cycles after ``rst_n`` falls.
+     - bench run ``core_resets``, ``make four-state-resets``
    * - B4
      - A begin that reuses the ID of an aborted child could be checked in the
        same cycle as the walker read that child's task-table entry for its
@@ -335,16 +336,19 @@ following. Each is open unless its fix says otherwise.
        the four cycles.
      - test ``walker_begins`` (``make bench-extra``)
    * - B7
-     - A first touch of a line in an idle bank can take 18 cycles against
-       the interface's 12, when log overflows in the other banks hold the
-       log append, about four cycles each and up to three ahead of it. A
-       case with six tasks of eight lines in banks 1 to 3 reading their
-       ninth lines while port 0 reads a new line in bank 0 gives 39 verdicts
-       over the bound, each after 18 cycles.
+     - A first touch of a line in an idle bank waited behind log overflows in
+       the other banks, because each overflow held the single log append for
+       its timestamp read and probe send, about four cycles, and the append
+       took the other banks' overflows in turn ahead of it. With an overflow
+       in each of banks 1 to 3 it came 19 edges after acceptance against
+       the interface's 12, and up to 22 with one to four overflows per bank.
      - moderate
-     - Open. The interface needs a term for the log append, or the RTL a
-       faster append.
-     - test ``append_wait`` (``make bench-misses``, fails)
+     - Fixed in the RTL (``cdu_task_table``). A ninth line's verdict leaves
+       the log append at once, and its rollback waits in an overflow slot
+       of its bank, which the task table takes in turn. A bank's first
+       touches wait only while its own slot is full (B10). The worst first
+       touch of an idle bank now comes after 11 edges.
+     - test ``append_wait`` (``make bench-extra``)
    * - B8
      - The crossbar lets at most four lookups into a bank at a time, its
        verdict queue's depth, so a bank's request queues never hold more
@@ -356,6 +360,37 @@ following. Each is open unless its fix says otherwise.
      - Open. A depth of 4 would shrink the partition. The partition is
        signed off at 8 and is left as it is.
      - none
+   * - B9
+     - ``reg_rst_n`` cleared the register port's request and its held write
+       bit, address and data on the same ``reg_clk`` edge, since the hold
+       registers' clock gate opened under the reset. With ``rst_n`` released
+       so that the ``clk`` side's first cycle out of reset fell while the
+       synchronized request was still 1, the ``clk`` side could perform the
+       access while the held fields changed, and ``HASH_CTRL`` could take a
+       mix of the written and the old value. RTL simulation has no data
+       delay and shows it only through an assertion on the held fields.
+     - serious
+     - Fixed in the RTL (``cdu_reg_port``). The reset clears the request on
+       its first edge and the held fields one edge later, as after a falling
+       request. The restart flag of B3 also keeps the ``clk`` side from
+       performing a request held across ``rst_n``.
+     - assertion on the held request and bench run ``reg_resets``
+       (``make bench-extra``)
+   * - B10
+     - With a log overflow in each of the four banks at about the same time,
+       a first touch queued right behind its own bank's overflow waits until
+       the task table takes that bank's overflow slot. The slots are served
+       in turn at about four cycles each, so when its bank comes last the
+       first touch comes up to 22 edges after acceptance. The interface
+       allows 12, two more for the overflow ahead and two for its probe, 16
+       in all, and 36 of the test's 128 cases exceed that (26 exceed the
+       bench's allowance of 18, which counts two probes for an overflow).
+       The release 1.0 RTL gave up to 23.
+     - moderate
+     - Open. The overflow slots would need to be served faster than one in
+       four cycles, or a bank's first touches let past its full slot when
+       they do not overflow.
+     - test ``overflow_own_bank`` (``make bench-misses``, fails)
    * - V1
      - The top's abstract blocks M6 over the whole die, so the tile's
        router sees none of the M6 tracks that the partitions leave for the

@@ -728,14 +728,10 @@ matter at integration.
   measured insertion (see Limits of the views).
 * The thinnest hold margin in sign-off is +4.3 ps at the fast corner, in the
   partition, with the top's +4.4 ps next to it.
-* Design review B3: ``rst_n`` alone, asserted while a register access's
-  acknowledge crosses into ``reg_clk``, can make a refused access read as
-  accepted. The four-state simulation with resets in mid-traffic
-  (``make four-state-resets``) fails on it in 1 of 37 resets on top-33,
-  where a write to ``STATUS`` (address 1), which must be refused, returns
-  ``reg_error`` 0.
-  Design review B7: a first touch can wait behind log overflows in other
-  banks for up to 18 cycles against the interface's 12. Test ``append_wait``
-  (``make bench-misses``) fails with 39 verdicts over the bound. Both are
-  open.
+* Design review B10: with a log overflow in each of the four banks at once,
+  a first touch queued right behind its own bank's overflow waits until the
+  task table takes that bank's overflow slot, and comes up to 22 cycles
+  after acceptance against the 16 that the interface allows it (12, two for
+  the overflow ahead and two for its probe). Test ``overflow_own_bank``
+  (``make bench-misses``) fails on it. It is open in the RTL.
 * The SRAMs must be replaced by real macros, as above.

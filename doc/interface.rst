@@ -550,7 +550,10 @@ stays low, ``reg_ack`` is 0. The master must lower
 ``reg_rst_n`` may or may not have taken effect.
 
 ``rst_n`` alone leaves the ``reg_clk`` side as it is. A register access in
-progress is then performed after the reset ends, and may have been performed
-once before it. Every register access can be repeated without changing its
-outcome, so the master sees one access that acted on the state after the
-reset. ``reg_rst_n`` alone leaves every ``clk`` register as it is.
+progress is then performed again after the reset ends, and the master sees
+the outcome of that access, which acted on the state after the reset. An
+access whose ``reg_ack`` rises less than two ``reg_clk`` cycles and four
+``clk`` cycles after ``rst_n`` falls may instead return its outcome from
+before the reset, and a write to ``HASH_CTRL`` acknowledged so has then been
+cleared by the reset. The 12-cycle bound of an access does not hold across
+``rst_n``. ``reg_rst_n`` alone leaves every ``clk`` register as it is.

@@ -571,7 +571,12 @@ A task's ninth distinct line has already been recorded in its bank when the
 top sees that the log is full, and a later access of the same task may already
 have merged into that entry. The top therefore marks the task pending and
 sends a rollback probe for that line before the request retires, and the
-verdict is log overflow.
+verdict is log overflow. The verdict leaves the log append at once, and the
+rollback waits in its bank's overflow slot. The task table takes the full
+slots in turn, reads each task's timestamp and sends the probe, which takes
+about four cycles. A bank's first touches wait while its own slot is full or
+about to be filled, so an overflow never holds the log append of another
+bank.
 
 
 Counters and wrap-around
@@ -750,8 +755,9 @@ The register port crosses into ``clk`` by its four-phase handshake. The
 request is synchronized into ``clk`` by ``cdu_sync``, and the request's data,
 which the master holds while ``reg_req`` is 1, is sampled only once the
 synchronized request has risen. The acknowledge goes back through a second
-``cdu_sync`` in ``reg_clk``. The constraints bound these crossings by a
-maximum delay that ignores clock latency, and waive only their hold check.
+``cdu_sync`` in ``reg_clk``, and the core reset's restart flag through a third
+(section Resets). The constraints bound these crossings by a maximum delay
+that ignores clock latency, and waive only their hold check.
 
 .. list-table::
    :header-rows: 1
@@ -884,13 +890,25 @@ in reset to edge L, which needs L >= 5 against the 8 cycles asked for.
      - 8 ``reg_clk`` cycles
 
 Each reset clears only its domain. ``rst_n`` alone leaves the ``reg_clk``
-side as it is, and the ``clk`` side of a register access in progress sees the
-held request again after the reset and performs it again. A register
-access can be repeated with the same outcome, so the master sees one access.
+side as it is. The reset sets a restart flag in the register port's ``clk``
+side, which then performs nothing until it sees the request low. The flag
+crosses to ``reg_clk`` through a third ``cdu_sync``, and while it is up the
+``reg_clk`` side takes no acknowledge and holds low a request that is not yet
+acknowledged. Once the ``clk`` side has seen the request low, the flag clears,
+the request rises again, and the access is performed on the state after the
+reset. The result registers in ``clk`` have no reset, so an acknowledge that
+reached ``reg_clk`` before the flag did is taken with the result it was sent
+with. The flag is set at edge 3 and needs two ``reg_clk`` edges to cross,
+which gives the window of the interface specification (section Resets): an
+access acknowledged less than two ``reg_clk`` cycles and four ``clk`` cycles
+after ``rst_n`` falls may return its outcome from before the reset.
+
 ``reg_rst_n`` alone leaves the ``clk`` registers as they are, and the ``clk``
-side finishes its half of the handshake as usual. No port accepts a transfer
-while the logic behind it is in reset, since each ready is a register that
-the reset clears.
+side finishes its half of the handshake as usual. It clears the request on
+its first edge and the held write bit, address and data one edge later, as
+after a falling request, so the held fields never change while the ``clk``
+side may still perform the access. No port accepts a transfer while the logic
+behind it is in reset, since each ready is a register that the reset clears.
 
 Scan
 ----

@@ -79,7 +79,7 @@ The top is not signed off. `signoff/pending` lists each miss with its figure and
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,305 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
-- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The runs `core_resets` and `reg_resets` and the register traffic are still judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Design review B7, a first touch that waits behind log overflows in other banks for up to 18 cycles against 12, is open. Its test `append_wait` runs with `make bench-misses` in `make signoff` and fails with 39 verdicts over the bound. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. It fails on design review finding B3: `rst_n` alone, asserted while a register access's acknowledge is crossing into `reg_clk`, makes `reg_ack` rise with the reset values of `reg_error` and `reg_rdata`, so a refused access reads as accepted (1 of 37 resets on the release build, a write to `STATUS`). The RTL is not changed for it yet. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
+- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The register traffic of the random runs is judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Test `append_wait` (`make bench-extra`) holds first touches of an idle bank behind log overflows in the other banks to the interface's 12 cycles (design review B7, fixed in the RTL; the worst is 11). Test `overflow_own_bank` (`make bench-misses`, in `make signoff`) fails: with an overflow in each of the four banks at once, a first touch right behind its own bank's overflow comes up to 22 cycles after acceptance, against the 16 that the interface allows it and the bench's 18 (design review B10, open). The run `core_resets` steps the fall of `rst_n` across refused register accesses in 250 ps steps, and `reg_resets` asserts `reg_rst_n` while a write is held behind `rst_n` at every `clk` offset (design review B3 and B9, fixed in the RTL). Under `make bench-extra` an assertion inside the design checks there that the register port's held request never changes while the `clk` side may read it. Sign-off's own bench runs may not look inside the design and leave it out. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
 ## Hand-off views
