@@ -443,8 +443,12 @@ Each reset clears its own domain alone (interface specification, section
 Resets). After ``rst_n`` alone, every request and commit accepted before the
 reset is lost with its verdict and report, so the cores and the task unit
 must drop whatever they still wait for. The simplest way is to reset them
-with the block. A register access in progress is performed again after ``rst_n``, which
-the master cannot tell from one access. After ``reg_rst_n`` alone, the
+with the block. A register access in progress is performed again after
+``rst_n`` and returns the outcome on the state after the reset, unless its
+``reg_ack`` rises less than two ``reg_clk`` cycles and four ``clk`` cycles
+after ``rst_n`` falls, when it may return its outcome from before the reset.
+A master that must know whether a ``HASH_CTRL`` write survived a core reset
+reads the register back. After ``reg_rst_n`` alone, the
 ``clk`` side is untouched, the master must hold ``reg_req`` low during the
 reset, and a write that the reset cut short may or may not have taken effect.
 
