@@ -886,7 +886,6 @@ module cdu_tb;
   // Requests queued before it are presented from the first cycle after the
   // reset, so the first one is taken in the first cycle that ready is 1.
   task automatic core_reset(input int length);
-    longint released;
     @(posedge clk);
     rst_n <= 1'b0;
     core_in_reset = 1'b1;
@@ -895,10 +894,14 @@ module cdu_tb;
     repeat (length) @(posedge clk);
     rst_n <= 1'b1;
     release_cycle = cycle;
-    released = cycle;
+    wait_clearing();
+  endtask
+
+  // ready after the release of rst_n
+  task automatic wait_clearing();
     while (core_in_reset) begin
       @(posedge clk);
-      if (cycle - released > CLEAR_LIMIT + 10) begin
+      if (cycle - release_cycle > CLEAR_LIMIT + 10) begin
         fail($sformatf("ports not ready %0d cycles after reset", CLEAR_LIMIT + 10));
         break;
       end
@@ -1424,17 +1427,6 @@ module cdu_tb;
     push_request(0, OP_BEGIN, tag, 8'h40 | task_id, 32'd5, 0);
     send_queue[0][0].exact = 1'b1;
     send_queue[0][0].status = GRANTED;
-  endtask
-
-  // ready after a reset made outside core_reset
-  task automatic wait_clearing();
-    while (core_in_reset) begin
-      @(posedge clk);
-      if (cycle - release_cycle > CLEAR_LIMIT + 10) begin
-        fail($sformatf("ports not ready %0d cycles after reset", CLEAR_LIMIT + 10));
-        break;
-      end
-    end
   endtask
 
   // A refused access stays refused across rst_n, whether it is done before or
