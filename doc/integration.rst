@@ -9,18 +9,18 @@ clock ``clk`` at 800 MHz, with the register port on its own asynchronous
 edges, and its supply comes in from above on M9. The tile cannot route over
 the block below M8.
 
-Every figure here comes from runs bank-18 and top-33, the build of release
-1.0. It is one ``make signoff THREADS=12`` from a fresh clone of commit
-289a142, whose routed databases and views we read again for these notes. The
-RTL, constraints and flow of the release are those of that commit. The build
-holds the fix of design review findings B4 and B5 in the top's task table and
-crossbar, the BUFx12 relays on the macros' clock feeds in the top's tree, and
-the ECO that reads the routed parasitics before the constraints (design
-review V6). The run and its sign-off are described in the run record
-"Release 1.0". The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN,
-with its IR and slack checks open, so the block is not signed off (see Open
-items). Every slack, power and IR figure rests on the fakeram SRAM models and
-is an estimate (see Limits of the views).
+The current build is runs bank-19 and top-34, one ``make flow THREADS=12``
+from a fresh clone of commit 3aee4d2, judged by ``signoff run`` at 0ecaab3
+(run record "Register port resets and log overflow slots"). Its RTL mends
+design review findings B3, B7 and B9 in the top's register port and task
+table. The partition is unchanged and repeats bank-18 exactly. The partition
+gives SIGNOFF PASS. The top misses hold at the fast corner by 3.5 ps and the
+slew limit on one pin, and its IR check is open, so the block is not signed
+off (see Open items). Figures that name no run come from runs bank-18 and
+top-33, the build of release 1.0 (run record "Release 1.0"), whose floorplan,
+pins, constraints and flow the current build shares. Every slack, power and
+IR figure rests on the fakeram SRAM models and is an estimate (see Limits of
+the views).
 
 Hand-off files
 --------------
@@ -684,54 +684,42 @@ The block is not signed off. ``signoff/pending`` lists each miss with its
 figure and cause, and the README (section Open items) describes them. These
 matter at integration.
 
-* The top misses setup at the slow corner by 11.5 ps on 3 of its 14,699
-  endpoints (23.6 ps in all). The worst path runs from a verdict queue entry
-  of the crossbar (``u_crossbar.g_verdict[0].entry[44]``) to the abort
-  walker's log count (``u_abort_walker.log_total[3]``). Its launch registers
-  sit behind a clock gate, and their clock comes 95 ps after the capture
-  register's, so with the two clocks level the path would meet setup by
-  83 ps. The second is the input ``task_report_ready`` to the register port's
-  abort clock gate (-9.9 ps). Its port budget counts from a clock arrival of
-  702.9 ps, and the gate's own clock comes 166 ps before that. The third runs
-  from the same queue entry to ``u_task_table.append_overflow`` (-2.2 ps).
-  The ECO's sizing finds no move on these paths, and in ECO trials on run
-  top-32's routed database a later capture clock took the walker register's
-  hold down to +4.2 ps (run record "Release 1.0"). The misses come from the
-  skew of the top's clock tree, not from its logic. Hold is met at every
-  corner, with +10.7 ps at SS and +4.4 ps at FF.
-* Flat timing (``make flat-timing``) of top-33 reads -11.5 ps of setup at
-  the slow corner on the same worst path, and -2.2 ps on the path to
-  ``u_task_table.append_overflow``. It meets hold, with +5.6 ps at SS and
-  +2.1 ps at FF in the functional mode and +10.7 ps and +4.4 ps in the shift
-  mode. The flat session counts the port budgets from the mean over every
-  register and SRAM of both levels, which comes 13.7 ps before sign-off's
-  reference at SS and 5.9 ps before it at FF (see the clock insertion table).
-  It therefore reads the input path from ``task_report_ready`` at +2.6 ps,
-  and the inputs' hold at FF thinner than sign-off, at +2.1 ps on
-  ``scan_in[0]`` into ``u_bank0`` and +2.4 ps on ``core_req_data``.
+* The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067
+  endpoints (5.4 ps in all, run top-34), in both modes. The path is a scan
+  path from an overflow slot register of the task table, behind its own
+  clock gate, to the scan input of ``u_abort_walker.task_report_data[5]``,
+  whose clock comes about 60 ps later. Setup is met at every corner, with
+  +8.4 ps at SS, and hold at SS with +9.5 ps.
+* One pin is over the 320 ps slew limit at every corner, the D input of
+  ``u_crossbar.bank_probe_line[29]`` at 359.2 ps at SS. Its driver, a
+  BUFx24, sits 113.7 um away.
+* Flat timing (``make flat-timing``) of top-34 with bank-19 reads the same
+  hold miss of 3.5 ps at FF in both modes. It meets setup, with +2.3 ps at SS
+  on the input ``task_report_ready`` to the register port's abort clock gate.
+  The flat session counts the port budgets from the mean over every register
+  and SRAM of both levels, where sign-off counts them from the mean over the
+  top's own registers.
 * The top's static IR drop by the sign-off command reads 2.55% on VDD and
   2.74% on VSS against the top's 2%. This is a fault of the command, listed
   in ``signoff/pending`` under a ``tool:`` reason. Its check loads each
   partition's whole power at one node at the partition's centre, while the
   partition draws it through its own M6 straps over its whole area. The
-  project's ``make ir-flat`` stands in for it. On top-33 with bank-18 it
+  project's ``make ir-flat`` stands in for it. On top-34 with bank-19 it
   reads 0.84% on VDD and 0.93% on VSS up to the partitions' straps against
-  the top's 2%, and 1.61% and 1.63% for both levels together against 3%.
+  the top's 2%, and 1.57% and 1.59% for both levels together against 3%.
 * The layout check holds each level's clock skew to 100 ps and insertion
   delay to 400 ps, as the specification derives them (section Clock tree
-  targets). The partition passes. The top misses both at both corners. Its
-  skew is 167.7 ps at SS and 103.2 ps at FF, and its insertion delay 745.5 ps
-  and 457.6 ps. The partitions' own trees take 239 ps at SS, so the top's
-  part has 161 ps left for a reach of 253 um to the farthest partition's
-  clock pin.
+  targets). The partition passes. The top misses both at both corners. On
+  top-34 its skew is 195.6 ps at SS and 116.4 ps at FF, and its insertion
+  delay 726.1 ps and 449.9 ps. The partitions' own trees take 239 ps at SS,
+  so the top's part has 161 ps left for a reach of 253 um to the farthest
+  partition's clock pin.
 * The top's abstract blocks M6 over the whole die, and the top's router has
   put some of its wires in the partitions' M6 bands. The tile's network bus
   can use the bands only with an abstract of the top that opens them, and
   only on the tracks that the top has left free.
 * The clock tree path values of the top's timing views do not agree with the
   measured insertion (see Limits of the views).
-* The thinnest hold margin in sign-off is +4.3 ps at the fast corner, in the
-  partition, with the top's +4.4 ps next to it.
 * Design review B10: with a log overflow in each of the four banks at once,
   a first touch queued right behind its own bank's overflow waits until the
   task table takes that bank's overflow slot, and comes up to 22 cycles

@@ -630,6 +630,29 @@ is an estimate.
      - 0 (DRC), 0 (router)
      - 56,536
      - 58.7%
+   * - bank-19 (17:48, 2026-12-26)
+     - ``make flow THREADS=12`` from a fresh clone of 3aee4d2, the RTL with the
+       fixes of B3, B7 and B9, signed off at 9478761 with ``--record``
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,090
+     - 53.0%
+   * - top-34 (20:42, 2026-12-26)
+     - the same ``make flow`` as bank-19, signed off at 0ecaab3 with ``--record``
+     - ``cdu``
+     - GDS, ``signoff run`` FAIL (slack and electrical failed, IR open)
+     - +8.4
+     - 0
+     - -3.5
+     - 0
+     - 0 (DRC), 0 (router)
+     - 59,812
+     - 58.8%
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -695,13 +718,19 @@ Records
   routed database (top-32b to top-32d), and release 1.0, a clean
   ``make signoff`` from a fresh clone of 289a142 (runs bank-18 and top-33)
   with the ``--record`` and ``--release`` runs.
+* ``reset_overflow_fixes.rst``: the register port's restart across a core
+  reset, its held request under ``reg_rst_n`` and the log overflow slots
+  (design review B3, B9 and B7), their tests on the release 1.0 RTL and on
+  the fix, the probe that found B10, and the build of the fix (runs bank-19
+  and top-34).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
-each level, bank-18's and top-33's, against which the sign-off check
+each level, bank-19's and top-34's, against which the sign-off check
 ``record`` compares later runs. It is written by the sign-off command.
 
 Pictures: ``cdu_bank_placed.png`` (bank-18, placed), ``cdu_bank_routed.png``
-(bank-18, routed), ``cdu_placed.png`` (top-33, placed) and ``cdu_routed.png``
-(top-33, routed), drawn by ``flow/image.py``. The partition's two files are the
-same as bank-16's. Orange cells are LVT, blue RVT, red pins, grey boxes macros
-or partitions, hatched bands the M6 tracks kept free for the top.
+(bank-18, routed), ``cdu_placed.png`` (top-34, placed) and ``cdu_routed.png``
+(top-34, routed), drawn by ``flow/image.py``. The partition's files are the
+same as bank-16's, and bank-19 repeats bank-18 exactly. Orange cells are LVT,
+blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6
+tracks kept free for the top.
