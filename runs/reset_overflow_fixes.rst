@@ -90,7 +90,8 @@ top at 0ecaab3, with the own checks of ``make signoff`` on the same tree.
 
 The partition's RTL and flow are unchanged, and bank-19 repeats bank-18 in
 every figure and picture. The top's netlist grew by 510 cells to 49,815,
-among them the 182 flops of the overflow slots and their turn.
+among them the 182 flops of the overflow slots and their round-robin
+pointer.
 
 .. list-table::
    :header-rows: 1
