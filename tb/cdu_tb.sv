@@ -705,8 +705,9 @@ module cdu_tb;
             end
           end
         end
+        // a log overflow sends one rollback probe for its line to its bank
         if (in_bank(request) && status == LOG_OVERFLOW) begin
-          probes_possible[request.bank] += 2;
+          probes_possible[request.bank]++;
         end
         if (in_bank(request)) port_bank_done[port][request.bank]++;
         if (request.op == OP_BEGIN) begin
