@@ -249,15 +249,21 @@ if {$repeaters} {
     report_estimate "after the repeaters"
 }
 
-# Hold at the routed layout read up to 11.2 ps less than this round's estimate on run top-34,
-# where an input estimated at +7.7 ps read -3.5 ps. The round therefore repairs hold to 20 ps.
-set hold_margin 20
+# Hold repair to the level's margin of 10 ps. At 20 ps, on run top-37's routed top, it put a
+# buffer at nearly every one of the 5,787 endpoints under 20 ps (5,929 BUFx2 in all, 11,700 nets
+# to route again), and the incremental detailed route did not converge. At 10 ps it put 775 there.
+set hold_margin 10
 repair_hold
 report_estimate "after hold repair"
 
 # Hold repair can stop short of its margin (RSZ-0064), as it did at +7.7 ps against 10 ps on run
-# top-34. Each endpoint still under the margin gets a hold buffer of its own just ahead of it, up
-# to three rounds.
+# top-34, and a path that this round changes is timed on estimates: there the routed layout read
+# up to 11.2 ps less than the estimate, and an input estimated at +7.7 ps read -3.5 ps. Each
+# endpoint under 10 ps, and each under 20 ps whose worst hold path has a net on a new or resized
+# cell, gets a hold buffer of its own just ahead of it, up to three rounds. Every other path is
+# timed on its routed parasitics. On top-37's routed top this put 157 buffers, and 933 cells were
+# new in all (1,773 nets to route again), counted by a run of this round up to that count.
+set endpoint_margin 20
 proc hold_short_pins {margin} {
     set pins {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
@@ -268,9 +274,27 @@ proc hold_short_pins {margin} {
     return $pins
 }
 set hold_buffer_cell [lindex [cell_list flow/cells/hold_buffers.txt] 0]
+proc changed_since_routed {inst} {
+    global before
+    set name [$inst getName]
+    return [expr {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]}]
+}
+proc path_touched {path_end} {
+    foreach path_pin [[$path_end path] pins] {
+        set db_pin [sta::sta_to_db_pin $path_pin]
+        if {$db_pin eq "NULL" || $db_pin eq ""} continue
+        set net [$db_pin getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[changed_since_routed [$iterm getInst]]} { return 1 }
+        }
+    }
+    return 0
+}
 set hold_inserted 0
+set hold_routed [dict create]
 for {set round 0} {$round < 3} {incr round} {
-    set short [hold_short_pins $hold_margin]
+    set short [hold_short_pins $endpoint_margin]
     if {![llength $short]} break
     foreach name $short {
         set pin [get_pins $name]
@@ -278,6 +302,12 @@ for {set round 0} {$round < 3} {incr round} {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         if {!$found} { error "eco_buffers: no location for the pin $name" }
         lassign [off_partitions $x $y [expr {2 * $dbu}]] x y
+        set path_end [lindex [find_timing_paths -path_delay min -to $pin] 0]
+        if {$path_end eq ""} { error "eco_buffers: no hold path to $name" }
+        if {[get_property $path_end slack] >= $hold_margin && ![path_touched $path_end]} {
+            dict set hold_routed $name 1
+            continue
+        }
         # a buffer costs its setup path up to about 25 ps at the slow corner
         set setup_slack [get_property $pin slack_max]
         if {$setup_slack < 40.0} {
@@ -289,17 +319,14 @@ for {set round 0} {$round < 3} {incr round} {
             -buffer_name eco_hold_$hold_inserted -net_name eco_hold_net_$hold_inserted
         incr hold_inserted
     }
-    report_estimate "hold round $round, [llength $short] endpoints under $hold_margin ps"
+    report_estimate "hold round $round, [llength $short] endpoints under $endpoint_margin ps"
 }
-puts "eco_buffers: $hold_inserted hold buffers inserted at endpoints that hold repair left under $hold_margin ps"
+puts "eco_buffers: $hold_inserted hold buffers inserted at endpoints under $hold_margin ps, or under $endpoint_margin ps on a changed path; [dict size $hold_routed] endpoints under $endpoint_margin ps left on routed paths"
 
 # Only new and resized cells move in legalization.
 set changed {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
+    if {[changed_since_routed $inst]} { lappend changed $inst }
 }
 legalize_only $changed
 
