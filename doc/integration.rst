@@ -11,15 +11,17 @@ the block below M8.
 
 The RTL of the block mends design review B10 in the task table (run record
 "Overflow slots that hold only ninth lines"). The top has not been laid out
-with that RTL, so the hand-off views of the top that the flow writes now come
+in full with that RTL: its build (runs bank-21 and top-37) was stopped in the
+top's ECO, so the hand-off views of the top that the flow writes now come
 from a layout that no ``signoff run`` has judged. The last complete layout is
 runs bank-19 and top-34, one ``make flow THREADS=12`` from a fresh clone of
 commit 3aee4d2, judged by ``signoff run`` at 0ecaab3 (run record "Register
 port resets and log overflow slots"); its top RTL still has fault B10. The
 partition is unchanged: bank-20, laid out in the stopped build of the fix,
-repeats bank-19 exactly and gives SIGNOFF PASS. Top-34 misses hold at the
-fast corner by 3.5 ps and the slew limit on one pin, and its IR check is
-open, so the block is not signed off (see Open items). Figures that name no
+repeats bank-19 exactly and gives SIGNOFF PASS, and so does bank-21.
+Top-34 misses hold at the fast corner by 3.5 ps and the slew limit on one
+pin, and its IR check is open, so the block is not signed off (see Open
+items). Figures that name no
 run come from runs bank-18 and top-33, the build of release 1.0 (run record
 "Release 1.0"), whose floorplan, pins, constraints and flow the current build
 shares. Every slack, power and IR figure rests on the fakeram SRAM models and
@@ -687,11 +689,10 @@ The block is not signed off. ``signoff/pending`` lists each miss with its
 figure and cause, and the README (section Open items) describes them. These
 matter at integration.
 
-* The top has not been laid out with the RTL that mends B10. The first form
-  of that fix, laid out as far as detailed routing, read -128.5 ps of setup
-  at global route on a path that the final form shortens. A trial placement
-  of the final form reads -30.7 ps with ideal clocks, where top-34 read
-  +2.1 ps; whether the top meets setup with it is not known.
+* The top has not been laid out in full with the RTL that mends B10. Its
+  routed layout (run top-37) met setup with +28.6 ps at SS before the ECO,
+  in the flow's extraction, but the ECO's detailed route of its hold and
+  slew changes did not converge and was stopped.
 * The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067
   endpoints (5.4 ps in all, run top-34), in both modes. The path is a scan
   path from an overflow slot register of the task table, behind its own

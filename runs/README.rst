@@ -690,6 +690,32 @@ is an estimate.
      - not run
      - 49,198
      - 57.8%
+   * - bank-21 (04:37, 2026-12-27)
+     - ``make signoff THREADS=12`` from a fresh clone of ecfd01f, the final
+       fix of B10 (RTL of 86af781)
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,090
+     - 53.0%
+   * - top-37 (07:18, 2026-12-27)
+     - the same ``make signoff`` as bank-21; the figures are its routed
+       layout's before the ECO, as the ECO stage reads them, since the ECO's
+       detailed route was stopped in its second attempt (9,459 markers in
+       its seventh pass)
+     - ``cdu``
+     - detailed route, flow's extraction
+     - +28.6
+     - 0
+     - -36.2 (SS), -18.6 (FF)
+     - 0
+     - 0 (router, before the ECO)
+     - 59,005
+     - not recorded
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -762,8 +788,9 @@ Records
   and top-34).
 * ``overflow_engine_fix.rst``: the fix of design review B10 in the task
   table, its tests, the path that its first form put in front of the log
-  append's choice, and the stopped build of that first form (runs bank-20
-  and top-35).
+  append's choice, the stopped build of that first form (runs bank-20 and
+  top-35), and the build of the final form, stopped in the top's ECO (runs
+  bank-21 and top-37).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 each level, bank-19's and top-34's, against which the sign-off check

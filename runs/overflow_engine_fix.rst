@@ -4,9 +4,10 @@ Overflow slots that hold only ninth lines
 The mend of design review B7 left one case in which a first touch still
 waited behind log overflows, design review B10. The build of that mend (run
 top-34) also missed hold at FF by 3.5 ps, the slew limit on one pin, and the
-top's clock skew listed before. We mended the RTL of the task table and the
-flow's tree and ECO stages in one change and laid it out once (runs bank-20
-and top-35). The partition's RTL did not change.
+top's clock skew listed before. The RTL of the task table and the flow's
+tree and ECO stages were mended in one change. Its first form was laid out
+as far as the top's detailed route (runs bank-20 and top-35), and its final
+form in full (runs bank-21 and top-37). The partition's RTL did not change.
 
 B10 and its tests
 -----------------
@@ -48,12 +49,12 @@ out.
      - 581c644
    * - ``overflow_own_bank``, 128 cases: a first touch right behind its own
        bank's ninth line, with one in each other bank
-     - fails, 26 errors, up to 22 edges
+     - fails, 36 errors, up to 22 edges
      - passes
      - passes
    * - ``overflow_twice_bank``, 128 cases: the same with a second ninth line
        in the first touch's bank a cycle after the first
-     - fails, 19 errors
+     - fails, 116 errors
      - fails, 6 errors: the second ninth line at 23 edges against the
        bench's 21, while the engine served the other banks' slots
      - passes
@@ -62,6 +63,14 @@ out.
      - passes
      - passes
      - passes
+
+The bench held these first touches to 18 edges at first, since its bound
+counted two probes for each log overflow; it now counts the one rollback
+probe, which gives the interface's 16 (commit ecfd01f). The two overflow
+tests' figures of 0bc31da in the table are from that bench; with the
+earlier one they failed there with 26 and 19 errors. The other figures are
+from the earlier bench. The final RTL (86af781) passes both
+tests and the other ``make bench-extra`` tests under either bound.
 
 ``overflow_twice_bank`` is new. Its failure on the first form, which let
 other heads pass a full slot but served the slots in turn, led to the
@@ -175,3 +184,114 @@ routed top; they were tried on top-34's routed database up to legalization,
 where the repeater went beside bank 0's west edge and 16 endpoints of a trial
 margin got a hold buffer each, 11 of them inputs of the child-list SRAM,
 placed off its west edge.
+
+The layout of the final RTL
+---------------------------
+
+The build is one ``make signoff THREADS=12`` from a fresh clone of ecfd01f
+(runs bank-21 and top-37), started at 04:15 on 2026-12-27. Its RTL is that
+of 86af781. Its flow has the steps added since top-34: the ECO's hold
+repair to 20 ps with a hold buffer at each endpoint left under it, the
+ECO's repeater on a wire that the largest driver leaves over the slew
+limit, and the tree stage's delay for an early SRAM clock.
+
+bank-21 repeats bank-20 in every figure: setup +108.8 ps, hold +4.3 ps,
+19.5 mW, and SIGNOFF PASS with 29 checks passed.
+
+The top's stages, at the slow corner for setup and at both corners for
+hold, as the flow estimates them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ps)
+     - top-34 setup SS
+     - top-37 setup SS
+     - top-37 hold SS / FF
+     - top-37 cells
+   * - Placement (ideal clocks)
+     - +2.1
+     - -30.7
+     - not timed
+     - 49,198
+   * - Tree, before repair
+     - not recorded here
+     - -174.3
+     - -75.3 / -73.1
+     -
+   * - Tree, after repair
+     - -81.5
+     - -22.6
+     - +10.0 / +8.2
+     - 58,971
+   * - Global route, before repair
+     - not recorded here
+     - -15.1
+     - -30.8 / -12.9
+     -
+   * - Global route, after setup repair
+     - +23.9
+     - +12.3
+     - -31.1 / -13.0
+     - 59,005
+   * - Routed, before the ECO
+     - -3.7
+     - +28.6
+     - -36.2 / -18.6
+     - 59,005
+   * - After the ECO
+     - +7.0
+     - not reached
+     - not reached
+     - not reached
+
+Global routing had no overflow (11.65% of the capacity used). The detailed
+route took 85 minutes (peak 30.6 GB) and left no marker after its passes.
+The tree stage's taps left every SRAM clock at or after its target, so the
+delay step for an early SRAM clock added no buffer.
+
+The ECO found one slew miss, on the net into the output buffer
+``output9408``, and put a repeater on it at (156.1, 74.8) um, 75.7 um from
+the driver, which the estimate then showed within the limit. Hold repair to
+the new margin of 20 ps reported 12 buffers inserted (RSZ-0032) and left
+-11.8 ps, and the endpoint step that follows put a buffer of its own at
+each of the 8 endpoints still under 20 ps. The round then counted 5,938
+new or resized cells, and routed their 11,700 nets again. A run of the
+round's steps on top-37's routed database, stopped after that count (run
+top-37e1, by its stage command in a scratch folder), listed them: 5,929 new
+hold buffers (BUFx2), about one for each of the 5,787 endpoints that were
+under 20 ps before the repair, the 8 endpoint buffers and the repeater, and
+no resized cell. top-34's ECO, whose margin was 10 ps, inserted 10 hold
+buffers.
+
+The incremental detailed route went from 16,840 markers after its first
+pass to 6,429 after its second, and stopped in its third on a pin with no
+access point (DRT-1231, the SI pin of
+``u_crossbar.g_verdict[1].entry[94]``). The stage then destroyed that one
+net's wire and routed again over the first attempt's unfinished wires. That
+attempt started at 22,585 markers and came down only to 9,459 in its
+seventh pass. The build was stopped there, 103 minutes into the stage, so
+top-37 has no final layout, sign-off or own checks. Its layout figures end
+with the routed layout before the ECO. The top's clock skew, which the
+layout check measures on the final layout, was not measured either.
+
+The new margin caused this. At 20 ps hold repair buffers nearly every
+endpoint of the routed top under that figure, while the misses that the
+margin was meant to cover lie on paths that the ECO itself changes and
+times on estimates.
+
+Two more runs of the round on the same database, stopped at the same count,
+judged a narrower step. In the first (top-37e2) hold repair went to 10 ps,
+and an endpoint got a buffer of its own only under 10 ps, or under 20 ps
+where its worst hold path has a net on a cell that the round added or
+resized. Only such paths are timed on estimates, and the others keep the
+repair's 10 ps on routed parasitics. Hold repair put 775 buffers (it reported 6), the
+endpoint step 157, and 933 cells were new, with 1,773 nets to route again,
+about as many as top-34's ECO routed (1,756). The second (top-37e3) ran
+the step as committed in f1a32e6 and counted the same 157 endpoint buffers,
+933 new cells and 1,773 nets. The step has not run through a route.
+
+.. code-block:: text
+
+   eco_buffers: 157 hold buffers inserted at endpoints under 10 ps, or under 20 ps on a changed path; 1025 endpoints under 20 ps left on routed paths
+   eco_buffers: 933 new or resized cells, 1773 nets routed again globally

@@ -8,16 +8,18 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 The RTL of this commit also mends design review B10. A first touch queued right behind its own bank's log overflow now passes that bank's full overflow slot unless it is a ninth line itself, and the task table serves first the slot of a bank whose ninth line waits for it (`runs/overflow_engine_fix.rst`). Tests `overflow_own_bank` and the new `overflow_twice_bank` pass, and so do the bench, coverage and mutant bars of `signoff run` and the four-state simulations.
 
-The top has not been laid out with this RTL. A build of the first form of the fix, one `make signoff THREADS=12` from a fresh clone of 581c644 with the tree stage of a6ba373 (runs bank-20 and top-35), signed off the partition again, identical to bank-19. At the top's global route it showed a setup path at -128.5 ps through a compare that the first form put in front of the log append's choice. A later commit takes that compare out, and its synthesized top puts that path's endpoint 60 ps earlier. A trial placement of that top (run top-36p) reads -30.7 ps, where top-34 read +2.1 ps and top-35 -8.3 ps at the same stage, on a path from the crossbar's verdict queue heads across to the task table's log count read. The build was stopped in the top's detailed route, which was converging slowly (43 markers after 23 of 31 passes, 116 minutes in), since its result would have judged the replaced form.
+The top has not been laid out in full with this RTL. One `make signoff THREADS=12` from a fresh clone of ecfd01f (runs bank-21 and top-37, `runs/overflow_engine_fix.rst`) signed off the partition again, with the same figures as bank-19 and bank-20. The top's detailed route left no marker, and before the ECO the routed top read +28.6 ps of setup at SS and -36.2 ps and -18.6 ps of hold at SS and FF in the flow's extraction (top-34 read -3.7 ps of setup there). The ECO then put a repeater on the one slew miss and repaired hold to its new margin of 20 ps. Hold repair reported 12 buffers, but it put 5,929 into the layout, about one for each endpoint under 20 ps. The ECO's detailed route of those 11,700 nets did not converge. It stopped once on a pin without an access point, and on its second attempt it still had 9,459 markers in its seventh pass. We stopped the build there, 103 minutes into the ECO, so top-37 has no final layout and no sign-off.
+
+The ECO now repairs hold to 10 ps, as top-34's did, and gives an endpoint a buffer of its own only under 10 ps, or under 20 ps where its worst hold path has a net on a cell that the ECO added or resized. Such a path is the only kind that the ECO times on estimates. Run on top-37's routed database as far as its count of changed cells (run top-37e3), the new step adds 933 cells and sends 1,773 nets to the router, about as many as top-34's ECO routed (1,756). It has not run through a route.
 
 The last complete layout of the top is top-34, of the RTL of 3aee4d2, which still has fault B10. That build is one `make flow THREADS=12` from a fresh clone of 3aee4d2 (runs bank-19 and top-34, `runs/reset_overflow_fixes.rst`), judged at 0ecaab3 with `signoff run --record` and the own checks of `make signoff`.
 
 | Level | `signoff run` |
 |---|---|
-| `cdu_bank` | SIGNOFF PASS, 29 checks passed (bank-20, in the build of 581c644); bank-19 gave the same figures |
+| `cdu_bank` | SIGNOFF PASS, 29 checks passed (bank-21, in the build of ecfd01f); bank-19 and bank-20 gave the same figures |
 | `cdu` | SIGNOFF OPEN, 28 checks passed, open: ir, slack, electrical (top-34, at 0ecaab3 with its pending list); the `--record` run before it, whose pending list still named the setup row, gave SIGNOFF FAIL on slack and electrical |
 
-The partition is signed off. The top is not. Top-34 meets setup at the slow corner (+8.4 ps), but misses hold at the fast corner by 3.5 ps on one scan path from the overflow slots, and one pin is 39 ps over the 320 ps slew limit. The flow now has a step for each: the ECO repairs hold to 20 ps and gives each endpoint that hold repair leaves under that a buffer of its own, and it puts a repeater on a wire that its largest driver leaves over the slew limit. Neither step has run on a routed top yet. The top's IR check stays open on a fault of the sign-off command, for which `make ir-flat` stands in. DRC, LVS, routing, the bench, coverage and the mutant bars pass at both levels. The own checks that fail are listed under Open items, and `signoff/pending` holds each miss of top-34 with its figure and cause.
+The partition is signed off. The top is not. Top-34 meets setup at the slow corner (+8.4 ps), but misses hold at the fast corner by 3.5 ps on one scan path from the overflow slots, and one pin is 39 ps over the 320 ps slew limit. The flow now has a step for each: the ECO gives an endpoint a hold buffer of its own where hold repair leaves it under 10 ps, or under 20 ps on a path that the ECO changed, and it puts a repeater on a wire that its largest driver leaves over the slew limit. Neither has been judged by `signoff run` on a routed top: top-37's ECO, with an earlier form of the hold step, did not converge in its detailed route. The top's IR check stays open on a fault of the sign-off command, for which `make ir-flat` stands in. DRC, LVS, routing, the bench, coverage and the mutant bars pass at both levels. The own checks that fail are listed under Open items, and `signoff/pending` holds each miss of top-34 with its figure and cause.
 
 The build is made from a clean checkout with `make signoff THREADS=12`, which took about four hours on 15 cores for top-34. The top's detailed route needs about 31 GB of memory. The layouts repeat exactly at a fixed thread count, and the figures here are from 12 threads.
 
@@ -67,11 +69,11 @@ The RTL was frozen at commit 0edcb94. Two faults that the exact check of the ran
 
 ## Open items
 
-The top is not signed off, and it has not been laid out with the RTL of this commit. `signoff/pending` lists each miss of top-34 with its figure and cause. The fix of B10 and its stopped build are described in `runs/overflow_engine_fix.rst`, top-34 in `runs/reset_overflow_fixes.rst`, release 1.0 in `runs/release_1_0.rst`, and earlier runs in the records that `runs/README.rst` lists.
+The top is not signed off, and it has not been laid out in full with the RTL of this commit. `signoff/pending` lists each miss of top-34 with its figure and cause. The fix of B10 and its two stopped builds are described in `runs/overflow_engine_fix.rst`, top-34 in `runs/reset_overflow_fixes.rst`, release 1.0 in `runs/release_1_0.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
-- The top's layout of this commit's RTL is still to be made. The first form of the B10 fix, laid out as far as detailed routing (run top-35, stopped there), read -128.5 ps of setup at global route on a path through the compare that the RTL here no longer has; how much of that the change wins back is known only from synthesis (60 ps on that endpoint).
-- The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067 endpoints (5.4 ps in all, run top-34), in the functional and the shift mode alike. The path is a scan path from an overflow slot register, which the fix of B7 added behind its own clock gate, to the scan input of the walker's `task_report_data[5]`, whose clock comes about 60 ps later at FF. The ECO's hold repair estimated +7.7 ps there before its incremental route, and the routed result reads -3.5 ps. The stage runs one round. Setup is met at every corner (+8.4 ps at SS), and hold at SS (+9.5 ps). The ECO now repairs hold to 20 ps and gives each endpoint left under that a buffer of its own; that step has not yet run on a routed top.
-- One pin of the top is over the 320 ps slew limit in both modes at every corner, the D input of `u_crossbar.bank_probe_line[29]` at 359.2 ps at SS (run top-34). Its driver sits 113.7 um above it, beside the net's two other loads, and the ECO's slew repair upsized that driver to a BUFx24, the largest, which leaves the wire's own slew (6.8 kohm and 41 fF from the middle channel round bank 0 to the south band). The ECO now puts a repeater halfway on such a wire, moved off the partition that it crosses; tried on top-34's routed layout up to legalization, it placed one beside bank 0's west edge, but it has not yet run through a route.
+- The top's full layout of this commit's RTL is still to be made. Its build (run top-37) met setup with +28.6 ps at SS on the routed layout before the ECO, but the ECO's detailed route of its hold and slew changes did not converge and was stopped. The ECO's hold step now adds about as many cells as top-34's did (see the hold item below), and that has not run through a route.
+- The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067 endpoints (5.4 ps in all, run top-34), in the functional and the shift mode alike. The path is a scan path from an overflow slot register, which the fix of B7 added behind its own clock gate, to the scan input of the walker's `task_report_data[5]`, whose clock comes about 60 ps later at FF. The ECO's hold repair estimated +7.7 ps there before its incremental route, and the routed result reads -3.5 ps. The stage runs one round. Setup is met at every corner (+8.4 ps at SS), and hold at SS (+9.5 ps). The ECO now repairs hold to 10 ps and gives an endpoint a buffer of its own under 10 ps, or under 20 ps where its worst hold path has a net on a cell that the ECO added or resized. An earlier form, which repaired every endpoint to 20 ps, put 5,929 buffers into top-37's routed top, whose detailed route then did not converge. Counted on the same database, the present step adds 933 cells. It has not run through a route.
+- One pin of the top is over the 320 ps slew limit in both modes at every corner, the D input of `u_crossbar.bank_probe_line[29]` at 359.2 ps at SS (run top-34). Its driver sits 113.7 um above it, beside the net's two other loads, and the ECO's slew repair upsized that driver to a BUFx24, the largest, which leaves the wire's own slew (6.8 kohm and 41 fF from the middle channel round bank 0 to the south band). The ECO now puts a repeater halfway on such a wire, moved off the partition that it crosses; tried on top-34's routed layout up to legalization, it placed one beside bank 0's west edge. On top-37 the one slew miss was on another net, into the output buffer `output9408`, and a repeater 75.7 um from its driver took it within the limit in the ECO's estimate, but that route was stopped.
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-34), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.57% on VDD and 1.59% on VSS for both levels together against the 3% per rail of the requirements, and 0.84% and 0.93% up to the partitions' straps (run top-34; top-33 read 1.61% and 1.63%). The partition alone drops 0.31% against its 1%. The sign-off check gave the same figures again with signoff 1.6d on top-29 to top-34.
 - The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-34 its skew is 195.6 ps at SS and 116.4 ps at FF, and its insertion delay 726.1 ps and 449.9 ps (top-33: 167.7/103.2 and 745.5/457.6 ps). The tree builder's latency balancing puts a string of delay buffers ahead of the ungated register tree. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um, and the derates add a tenth of the insertion to the skew. The breakdown and the reworks are in `runs/top_clock_tree.rst`. The tree stage and global routing still read the constraints before any parasitics (design review V6), and the tree's root buffer is a BUFx8 (V7).
 - Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). On `task_report_ready` it then timed a 113 um net on its pins alone, over-repaired one hold path by 29 ps and cost setup 53 ps where it estimated 17 ps. The ECO's timing pass swaps cells to their LVT twins until setup has a 15 ps margin, which gave back that loss on top-30 (+13.7 ps). On top-34 it swapped one cell.
@@ -80,7 +82,7 @@ The top is not signed off, and it has not been laid out with the RTL of this com
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 85,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 49,815 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
 - Two mutants survive, both equivalent at the chip's ports. In the partition, bit 0 of the lowest-victim select reaches only `verdict_other`, which the top's crossbar replaces with its own lowest victim whenever it is nonzero, so the partition's logic behind it serves no function at the top. The partition's unit bench, run as an extra sign-off bench, catches it at the partition's ports. At the top, bank 0's ready held at 1 during the sweep cannot be seen, because no request can reach a bank before every bank has finished its sweep.
-- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The register traffic of the random runs is judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Test `append_wait` (`make bench-extra`) holds first touches of an idle bank behind log overflows in the other banks to the interface's 12 cycles (design review B7, fixed in the RTL; the worst is 11). Test `overflow_own_bank` (`make bench-extra`) holds a first touch right behind its own bank's log overflow, with an overflow in each of the four banks at once, to the interface's bound, and `overflow_twice_bank` does the same with a second ninth line in the first touch's bank (design review B10, fixed in the RTL; both fail on 0bc31da). The run `core_resets` steps the fall of `rst_n` across refused register accesses in 250 ps steps, and `reg_resets` asserts `reg_rst_n` while a write is held behind `rst_n` at every `clk` offset (design review B3 and B9, fixed in the RTL). Under `make bench-extra` an assertion inside the design checks there that the register port's held request never changes while the `clk` side may read it. Sign-off's own bench runs may not look inside the design and leave it out. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
+- The random runs check every verdict and report against a reference model of the interface in the testbench (`tb/cdu_reference.sv`). The bench may not reach inside the design, so the model takes each task's fate from its report and searches, set by set, for an order of the lookups and probes that the acceptance and verdict cycles allow and that gives every verdict seen. It found design review findings B4 and B5, which were fixed in the RTL. Timing that the ports do not show is allowed rather than pinned down: when a walk starts, whether an aborting task's request is looked up or refused, and when probes run. The register traffic of the random runs is judged for legality only. Test `wraps` (`make bench-extra`) takes every counter, pointer and epoch that the specification lists (section Counters and wrap-around) across its wrap. A saturating round-robin pointer in a bank's issue stage and a saturating log-append pointer go unseen at the ports. Test `walker_begins` holds begins behind the abort walker's task-table reads (design review B6). Test `append_wait` (`make bench-extra`) holds first touches of an idle bank behind log overflows in the other banks to the interface's 12 cycles (design review B7, fixed in the RTL; the worst is 11). Test `overflow_own_bank` (`make bench-extra`) holds a first touch right behind its own bank's log overflow, with an overflow in each of the four banks at once, to the interface's bound (16 edges there: 12, two for the overflow's lookup and two for its rollback probe), and `overflow_twice_bank` does the same with a second ninth line in the first touch's bank (design review B10, fixed in the RTL; both fail on 0bc31da). The run `core_resets` steps the fall of `rst_n` across refused register accesses in 250 ps steps, and `reg_resets` asserts `reg_rst_n` while a write is held behind `rst_n` at every `clk` offset (design review B3 and B9, fixed in the RTL). Under `make bench-extra` an assertion inside the design checks there that the register port's held request never changes while the `clk` side may read it. Sign-off's own bench runs may not look inside the design and leave it out. The four-state simulation with resets in mid-traffic (`make four-state-resets`, in `make signoff`) asserts `rst_n`, `reg_rst_n` and both together 36 times with traffic in flight and checks the units' state registers and the clock gates' and SRAMs' enables for unknowns too. CI runs the power-up four-state simulation (`make four-state`), which passes. A register whose lost reset Icarus repairs through a case default can still hide until a mid-traffic reset finds it busy.
 - The protocol models leave out non-speculative ops, more than one bank and the register port, and check the begin-timestamp rule only with a single timestamp value.
 
 ## Hand-off views
