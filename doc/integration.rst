@@ -692,7 +692,10 @@ matter at integration.
 * The top has not been laid out in full with the RTL that mends B10. Its
   routed layout (run top-37) met setup with +28.6 ps at SS before the ECO,
   in the flow's extraction, but the ECO's detailed route of its hold and
-  slew changes did not converge and was stopped.
+  slew changes did not converge and was stopped. The ECO's present hold
+  step, run through on that routed layout outside a clean build (run
+  top-37t), met setup (+13.2 ps at SS), hold (+3.6 ps at FF) and the slew
+  limit in ``signoff run``.
 * The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067
   endpoints (5.4 ps in all, run top-34), in both modes. The path is a scan
   path from an overflow slot register of the task table, behind its own

@@ -716,6 +716,21 @@ is an estimate.
      - 0 (router, before the ECO)
      - 59,005
      - not recorded
+   * - top-37t (10:43, 2026-12-27)
+     - the ECO of f1a32e6 on top-37's routed database, its ECO and final
+       stages run by their commands in the build's clone and the views and
+       ``signoff run`` by ``make signoff-cdu`` with the earlier stages held;
+       not a clean build
+     - ``cdu``
+     - GDS, ``signoff run`` FAIL (slack and electrical only on the stale hold
+       and slew rows, record against top-34, IR open)
+     - +13.2
+     - 0
+     - +3.6
+     - 0
+     - 0 (DRC), 0 (router)
+     - 59,938
+     - not recorded
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a

@@ -289,9 +289,38 @@ repair's 10 ps on routed parasitics. Hold repair put 775 buffers (it reported 6)
 endpoint step 157, and 933 cells were new, with 1,773 nets to route again,
 about as many as top-34's ECO routed (1,756). The second (top-37e3) ran
 the step as committed in f1a32e6 and counted the same 157 endpoint buffers,
-933 new cells and 1,773 nets. The step has not run through a route.
+933 new cells and 1,773 nets.
 
 .. code-block:: text
 
    eco_buffers: 157 hold buffers inserted at endpoints under 10 ps, or under 20 ps on a changed path; 1025 endpoints under 20 ps left on routed paths
    eco_buffers: 933 new or resized cells, 1773 nets routed again globally
+
+The ECO of f1a32e6 was then run through on top-37's routed database (run
+top-37t). Its stage and the final stage ran by their commands in the build's
+clone, and the views and ``signoff run`` by ``make signoff-cdu`` with every
+earlier stage of both levels held as built. This is not a clean build. The
+incremental detailed route of the 1,773 nets converged in one attempt and
+left no marker. Setup read -3.1 ps after it in the ECO's extraction, and
+the swap of 2 cells to LVT took it to +13.2 ps. Sign-off gave:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row cdu:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/hold/*/FF: nothing fails under the pending row cdu:slack:hold/*/FF: remove the row
+   OPEN  ir           0 of 2 items passed
+   FAIL  record       17 of 19 items passed
+           fail synth_cells: 52039, recorded as 49815 (within 996)
+           fail wire_length_um: 5.9306e+05, recorded as 5.7349e+05 (within 1.15e+04)
+   figures: ... setup_slack_ns=0.013241 hold_slack_ns=0.003607 ...
+   SIGNOFF FAIL cdu (not signed off): 27 passed; failed: slack, electrical, record; open: ir
+
+Setup (+13.2 ps at SS), hold (+3.6 ps at FF) and slew are met, and the slack
+and electrical checks fail only on the pending rows of top-34's misses,
+which nothing fails under any more. The record check compares with top-34's
+recorded figures. DRC, LVS and routing pass. The own checks, among them the
+layout check's clock skew, were not run on top-37t, and its figures are not
+those of a clean build, so the pending rows stay until one is made.
+

@@ -10,7 +10,7 @@ The RTL of this commit also mends design review B10. A first touch queued right 
 
 The top has not been laid out in full with this RTL. One `make signoff THREADS=12` from a fresh clone of ecfd01f (runs bank-21 and top-37, `runs/overflow_engine_fix.rst`) signed off the partition again, with the same figures as bank-19 and bank-20. The top's detailed route left no marker, and before the ECO the routed top read +28.6 ps of setup at SS and -36.2 ps and -18.6 ps of hold at SS and FF in the flow's extraction (top-34 read -3.7 ps of setup there). The ECO then put a repeater on the one slew miss and repaired hold to its new margin of 20 ps. Hold repair reported 12 buffers, but it put 5,929 into the layout, about one for each endpoint under 20 ps. The ECO's detailed route of those 11,700 nets did not converge. It stopped once on a pin without an access point, and on its second attempt it still had 9,459 markers in its seventh pass. We stopped the build there, 103 minutes into the ECO, so top-37 has no final layout and no sign-off.
 
-The ECO now repairs hold to 10 ps, as top-34's did, and gives an endpoint a buffer of its own only under 10 ps, or under 20 ps where its worst hold path has a net on a cell that the ECO added or resized. Such a path is the only kind that the ECO times on estimates. Run on top-37's routed database as far as its count of changed cells (run top-37e3), the new step adds 933 cells and sends 1,773 nets to the router, about as many as top-34's ECO routed (1,756). It has not run through a route.
+The ECO now repairs hold to 10 ps, as top-34's did, and gives an endpoint a buffer of its own only under 10 ps, or under 20 ps where its worst hold path has a net on a cell that the ECO added or resized. Such a path is the only kind that the ECO times on estimates. On top-37's routed database the new step adds 933 cells and sends 1,773 nets to the router, about as many as top-34's ECO routed (1,756). Run through on that database outside a clean build (run top-37t), its route converged with no marker, and `signoff run` read +13.2 ps of setup at SS, +3.6 ps of hold at FF and no slew miss. Its slack and electrical checks then failed only because nothing fails under the hold and slew rows of `signoff/pending` any more. Those rows stay until a clean build confirms this, and the own checks, the layout check's clock skew among them, were not run on top-37t.
 
 The last complete layout of the top is top-34, of the RTL of 3aee4d2, which still has fault B10. That build is one `make flow THREADS=12` from a fresh clone of 3aee4d2 (runs bank-19 and top-34, `runs/reset_overflow_fixes.rst`), judged at 0ecaab3 with `signoff run --record` and the own checks of `make signoff`.
 
@@ -19,7 +19,7 @@ The last complete layout of the top is top-34, of the RTL of 3aee4d2, which stil
 | `cdu_bank` | SIGNOFF PASS, 29 checks passed (bank-21, in the build of ecfd01f); bank-19 and bank-20 gave the same figures |
 | `cdu` | SIGNOFF OPEN, 28 checks passed, open: ir, slack, electrical (top-34, at 0ecaab3 with its pending list); the `--record` run before it, whose pending list still named the setup row, gave SIGNOFF FAIL on slack and electrical |
 
-The partition is signed off. The top is not. Top-34 meets setup at the slow corner (+8.4 ps), but misses hold at the fast corner by 3.5 ps on one scan path from the overflow slots, and one pin is 39 ps over the 320 ps slew limit. The flow now has a step for each: the ECO gives an endpoint a hold buffer of its own where hold repair leaves it under 10 ps, or under 20 ps on a path that the ECO changed, and it puts a repeater on a wire that its largest driver leaves over the slew limit. Neither has been judged by `signoff run` on a routed top: top-37's ECO, with an earlier form of the hold step, did not converge in its detailed route. The top's IR check stays open on a fault of the sign-off command, for which `make ir-flat` stands in. DRC, LVS, routing, the bench, coverage and the mutant bars pass at both levels. The own checks that fail are listed under Open items, and `signoff/pending` holds each miss of top-34 with its figure and cause.
+The partition is signed off. The top is not. Top-34 meets setup at the slow corner (+8.4 ps), but misses hold at the fast corner by 3.5 ps on one scan path from the overflow slots, and one pin is 39 ps over the 320 ps slew limit. The flow now has a step for each: the ECO gives an endpoint a hold buffer of its own where hold repair leaves it under 10 ps, or under 20 ps on a path that the ECO changed, and it puts a repeater on a wire that its largest driver leaves over the slew limit. In a clean build, neither has been judged by `signoff run` yet. Top-37's ECO, with an earlier form of the hold step, did not converge in its detailed route, and the present step, run through on top-37's routed database (run top-37t), met hold and slew there. The top's IR check stays open on a fault of the sign-off command, for which `make ir-flat` stands in. DRC, LVS, routing, the bench, coverage and the mutant bars pass at both levels. The own checks that fail are listed under Open items, and `signoff/pending` holds each miss of top-34 with its figure and cause.
 
 The build is made from a clean checkout with `make signoff THREADS=12`, which took about four hours on 15 cores for top-34. The top's detailed route needs about 31 GB of memory. The layouts repeat exactly at a fixed thread count, and the figures here are from 12 threads.
 
@@ -71,8 +71,8 @@ The RTL was frozen at commit 0edcb94. Two faults that the exact check of the ran
 
 The top is not signed off, and it has not been laid out in full with the RTL of this commit. `signoff/pending` lists each miss of top-34 with its figure and cause. The fix of B10 and its two stopped builds are described in `runs/overflow_engine_fix.rst`, top-34 in `runs/reset_overflow_fixes.rst`, release 1.0 in `runs/release_1_0.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
-- The top's full layout of this commit's RTL is still to be made. Its build (run top-37) met setup with +28.6 ps at SS on the routed layout before the ECO, but the ECO's detailed route of its hold and slew changes did not converge and was stopped. The ECO's hold step now adds about as many cells as top-34's did (see the hold item below), and that has not run through a route.
-- The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067 endpoints (5.4 ps in all, run top-34), in the functional and the shift mode alike. The path is a scan path from an overflow slot register, which the fix of B7 added behind its own clock gate, to the scan input of the walker's `task_report_data[5]`, whose clock comes about 60 ps later at FF. The ECO's hold repair estimated +7.7 ps there before its incremental route, and the routed result reads -3.5 ps. The stage runs one round. Setup is met at every corner (+8.4 ps at SS), and hold at SS (+9.5 ps). The ECO now repairs hold to 10 ps and gives an endpoint a buffer of its own under 10 ps, or under 20 ps where its worst hold path has a net on a cell that the ECO added or resized. An earlier form, which repaired every endpoint to 20 ps, put 5,929 buffers into top-37's routed top, whose detailed route then did not converge. Counted on the same database, the present step adds 933 cells. It has not run through a route.
+- The top's full layout of this commit's RTL is still to be made. Its build (run top-37) met setup with +28.6 ps at SS on the routed layout before the ECO, but the ECO's detailed route of its hold and slew changes did not converge and was stopped. The ECO's hold step now adds about as many cells as top-34's did (see the hold item below). Run through on top-37's routed database outside a clean build (run top-37t), it met hold and slew in `signoff run`.
+- The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067 endpoints (5.4 ps in all, run top-34), in the functional and the shift mode alike. The path is a scan path from an overflow slot register, which the fix of B7 added behind its own clock gate, to the scan input of the walker's `task_report_data[5]`, whose clock comes about 60 ps later at FF. The ECO's hold repair estimated +7.7 ps there before its incremental route, and the routed result reads -3.5 ps. The stage runs one round. Setup is met at every corner (+8.4 ps at SS), and hold at SS (+9.5 ps). The ECO now repairs hold to 10 ps and gives an endpoint a buffer of its own under 10 ps, or under 20 ps where its worst hold path has a net on a cell that the ECO added or resized. An earlier form, which repaired every endpoint to 20 ps, put 5,929 buffers into top-37's routed top, whose detailed route then did not converge. Counted on the same database, the present step adds 933 cells. Run through on it outside a clean build (run top-37t), it gave +3.6 ps of hold at FF in `signoff run`, with no slew miss and +13.2 ps of setup at SS.
 - One pin of the top is over the 320 ps slew limit in both modes at every corner, the D input of `u_crossbar.bank_probe_line[29]` at 359.2 ps at SS (run top-34). Its driver sits 113.7 um above it, beside the net's two other loads, and the ECO's slew repair upsized that driver to a BUFx24, the largest, which leaves the wire's own slew (6.8 kohm and 41 fF from the middle channel round bank 0 to the south band). The ECO now puts a repeater halfway on such a wire, moved off the partition that it crosses; tried on top-34's routed layout up to legalization, it placed one beside bank 0's west edge. On top-37 the one slew miss was on another net, into the output buffer `output9408`, and a repeater 75.7 um from its driver took it within the limit in the ECO's estimate, but that route was stopped.
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-34), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.57% on VDD and 1.59% on VSS for both levels together against the 3% per rail of the requirements, and 0.84% and 0.93% up to the partitions' straps (run top-34; top-33 read 1.61% and 1.63%). The partition alone drops 0.31% against its 1%. The sign-off check gave the same figures again with signoff 1.6d on top-29 to top-34.
 - The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-34 its skew is 195.6 ps at SS and 116.4 ps at FF, and its insertion delay 726.1 ps and 449.9 ps (top-33: 167.7/103.2 and 745.5/457.6 ps). The tree builder's latency balancing puts a string of delay buffers ahead of the ungated register tree. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um, and the derates add a tenth of the insertion to the skew. The breakdown and the reworks are in `runs/top_clock_tree.rst`. The tree stage and global routing still read the constraints before any parasitics (design review V6), and the tree's root buffer is a BUFx8 (V7).
