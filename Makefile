@@ -85,7 +85,7 @@ $$($(1)_OUT)/5_route.odb: $$($(1)_OUT)/route.sha $$($(1)_OUT)/5_1_grt.odb
 	LEVEL=$(1) OUT=$$($(1)_OUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $$($(1)_OUT)/5_route.log
 
 $$($(1)_OUT)/eco.sha: FORCE $$($(1)_OUT)/5_route.odb
-	@$(STAMP) $$@ $$($(1)_OUT)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_buffers.tcl flow/eco_clock_slew.tcl flow/stage_report.tcl $$($(1)_SDC) $$($(1)_CONFIG) $(COMMON)
+	@$(STAMP) $$@ $$($(1)_OUT)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_buffers.tcl flow/eco_clock_balance.tcl flow/eco_clock_slew.tcl flow/stage_report.tcl $$($(1)_SDC) $$($(1)_CONFIG) $(COMMON)
 
 $$($(1)_OUT)/5_2_eco.odb: $$($(1)_OUT)/eco.sha $$($(1)_OUT)/5_route.odb
 	LEVEL=$(1) OUT=$$($(1)_OUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_OUT)/5_2_eco.log

@@ -93,6 +93,29 @@ puts "eco_buffers: $upsized clock drivers upsized"
 
 report_estimate "clock drivers upsized"
 
+# a location beside a partition or SRAM for a point on it, just off its nearest edge
+proc off_partitions {x y margin} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set choices [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+        return [lrange [lindex [lsort -real -index 0 $choices] 0] 1 2]
+    }
+    return [list $x $y]
+}
+
+# setup floor of the clock balance, and margin of the setup repair below
+set eco_setup_margin 20
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+    source flow/eco_clock_balance.tcl
+    report_estimate "clock balanced"
+}
+
 # Nets with pins on both sides of a partition stay as routed, with their cells. The resizer
 # puts its buffers on a straight line over the partition, legalization moves them up to 43 um back
 # into the channel beside the driver, and the new net is routed around the partition on M2 to M4.
@@ -117,7 +140,6 @@ report_estimate "after slew and capacitance repair"
 # Setup repair on the same parasitics, with a margin for the placement estimates on the changed
 # nets and for the detailed route that follows. On run top-14's routed top, slew repair took setup
 # from -91.3 to -68.1 ps and this repair to -14.3 ps, as estimated here.
-set eco_setup_margin 20
 # Setup repair sizes cells and swaps threshold voltage only, since every other move disconnects a
 # pin, which a net across a partition refuses (ODB-0372).
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization {*}$setup_repair \
@@ -194,20 +216,6 @@ report_estimate "after slew repair at the drivers"
 # halfway between the driver and those loads, or where halfway lies on a partition, just outside
 # the partition's nearest edge. A second repair_design here stopped on the incremental global
 # route (RSZ-0074).
-proc off_partitions {x y margin} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} continue
-        set box [$inst getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        set choices [list \
-            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-        return [lrange [lindex [lsort -real -index 0 $choices] 0] 1 2]
-    }
-    return [list $x $y]
-}
 set repeater_cell BUFx12f_ASAP7_75t_R
 set repeaters 0
 set far_loads [dict create]
@@ -339,6 +347,9 @@ foreach inst $changed {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set nets [$net getName] $net
     }
+}
+if {[info exists balance_nets]} {
+    dict for {name net} $balance_nets { dict set nets $name $net }
 }
 puts "eco_buffers: [llength $changed] new or resized cells, [dict size $nets] nets routed again globally"
 # On run top-24 the incremental route of 661 nets left 2 overflows on M6, which stopped the stage

@@ -61,6 +61,8 @@ set hold_margin 10
 # The ECO upsizes a clock driver whose registers' clock pins are over this at the typical corner,
 # 10% under sign-off's clock slew limit of 60 ps there.
 set eco_clock_slew_ps 54
+# The top's clock is balanced again on its routed arrivals in the ECO (flow/eco_clock_balance.tcl).
+set eco_clock_balance 1
 set hold_buffer_percent 50
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 
