@@ -261,7 +261,15 @@ if {$repeaters} {
 # buffer at nearly every one of the 5,787 endpoints under 20 ps (5,929 BUFx2 in all, 11,700 nets
 # to route again), and the incremental detailed route did not converge. At 10 ps it put 775 there.
 set hold_margin 10
+# Hold repair buffers a path from an input at the port, and then times the input's net on its pins
+# alone (run top-27), so every path from that input pays more than it estimates. On top-37's
+# routed top it buffered task_report_ready for the walker's task_report_valid (-10.0 ps of hold),
+# which took the register port's clock gate from +57.1 to +21.8 ps of setup as estimated, and to
+# -11.4 ps once the clock was balanced. Paths from the inputs are left to the endpoint buffers
+# below, which stand at the endpoint alone.
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_hold
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
 report_estimate "after hold repair"
 
 # Hold repair can stop short of its margin (RSZ-0064), as it did at +7.7 ps against 10 ps on run
