@@ -393,9 +393,9 @@ following. Each is open unless its fix says otherwise.
        just changed, counts as a possible ninth line for that one cycle, as
        does every head while the append register holds an eighth line. A
        full slot whose bank's head waits for it is served first, and the
-       engine takes the next slot on the edge that sends a probe. The top has
-       not been laid out in full with this RTL; its build was stopped in the
-       ECO (run record "Overflow slots that hold only ninth lines").
+       engine takes the next slot on the edge that sends a probe. The top of
+       this RTL is laid out in run top-38 (run record "Overflow slots that
+       hold only ninth lines").
      - test ``overflow_own_bank``, and test ``overflow_twice_bank`` with a
        second ninth line in the first touch's bank (``make bench-extra``)
    * - V1

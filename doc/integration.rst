@@ -10,18 +10,12 @@ edges, and its supply comes in from above on M9. The tile cannot route over
 the block below M8.
 
 The RTL of the block mends design review B10 in the task table (run record
-"Overflow slots that hold only ninth lines"). The top has not been laid out
-in full with that RTL: its build (runs bank-21 and top-37) was stopped in the
-top's ECO, so the hand-off views of the top that the flow writes now come
-from a layout that no ``signoff run`` has judged. The last complete layout is
-runs bank-19 and top-34, one ``make flow THREADS=12`` from a fresh clone of
-commit 3aee4d2, judged by ``signoff run`` at 0ecaab3 (run record "Register
-port resets and log overflow slots"); its top RTL still has fault B10. The
-partition is unchanged: bank-20, laid out in the stopped build of the fix,
-repeats bank-19 exactly and gives SIGNOFF PASS, and so does bank-21.
-Top-34 misses hold at the fast corner by 3.5 ps and the slew limit on one
-pin, and its IR check is open, so the block is not signed off (see Open
-items). Figures that name no
+"Overflow slots that hold only ninth lines"). Its layout is runs bank-22 and
+top-38, one ``make signoff THREADS=12`` from a fresh clone of commit
+69b3956, judged by ``signoff run --record``. The partition gives SIGNOFF
+PASS. The top meets setup, hold, slew and capacitance at every corner in
+both modes, and its IR check is open on a fault of the sign-off command, so
+the block is not signed off (see Open items). Figures that name no
 run come from runs bank-18 and top-33, the build of release 1.0 (run record
 "Release 1.0"), whose floorplan, pins, constraints and flow the current build
 shares. Every slack, power and IR figure rests on the fakeram SRAM models and
@@ -689,25 +683,11 @@ The block is not signed off. ``signoff/pending`` lists each miss with its
 figure and cause, and the README (section Open items) describes them. These
 matter at integration.
 
-* The top has not been laid out in full with the RTL that mends B10. Its
-  routed layout (run top-37) met setup with +28.6 ps at SS before the ECO,
-  in the flow's extraction, but the ECO's detailed route of its hold and
-  slew changes did not converge and was stopped. The ECO's present hold
-  step, run through on that routed layout outside a clean build (run
-  top-37t), met setup (+13.2 ps at SS), hold (+3.6 ps at FF) and the slew
-  limit in ``signoff run``.
-* The top misses hold at the fast corner by 3.5 ps on 2 of its 15,067
-  endpoints (5.4 ps in all, run top-34), in both modes. The path is a scan
-  path from an overflow slot register of the task table, behind its own
-  clock gate, to the scan input of ``u_abort_walker.task_report_data[5]``,
-  whose clock comes about 60 ps later. Setup is met at every corner, with
-  +8.4 ps at SS, and hold at SS with +9.5 ps.
-* One pin is over the 320 ps slew limit at every corner, the D input of
-  ``u_crossbar.bank_probe_line[29]`` at 359.2 ps at SS. Its driver, a
-  BUFx24, sits 113.7 um away.
-* Flat timing (``make flat-timing``) of top-34 with bank-19 reads the same
-  hold miss of 3.5 ps at FF in both modes. It meets setup, with +2.3 ps at SS
-  on the input ``task_report_ready`` to the register port's abort clock gate.
+* Flat timing (``make flat-timing``) of top-38 with bank-22 misses setup at
+  SS by 1.6 ps in the functional mode, on the input ``task_report_ready`` to
+  the register port's abort clock gate, where sign-off reads +13.2 ps on the
+  same path. Hold is met flat in both modes, with +10.7 ps at SS and +3.6 ps
+  at FF.
   The flat session counts the port budgets from the mean over every register
   and SRAM of both levels, where sign-off counts them from the mean over the
   top's own registers.
@@ -716,16 +696,18 @@ matter at integration.
   in ``signoff/pending`` under a ``tool:`` reason. Its check loads each
   partition's whole power at one node at the partition's centre, while the
   partition draws it through its own M6 straps over its whole area. The
-  project's ``make ir-flat`` stands in for it. On top-34 with bank-19 it
+  project's ``make ir-flat`` stands in for it. On top-38 with bank-22 it
   reads 0.84% on VDD and 0.93% on VSS up to the partitions' straps against
-  the top's 2%, and 1.57% and 1.59% for both levels together against 3%.
+  the top's 2%, and 1.73% and 1.81% for both levels together against 3%.
 * The layout check holds each level's clock skew to 100 ps and insertion
   delay to 400 ps, as the specification derives them (section Clock tree
   targets). The partition passes. The top misses both at both corners. On
-  top-34 its skew is 195.6 ps at SS and 116.4 ps at FF, and its insertion
-  delay 726.1 ps and 449.9 ps. The partitions' own trees take 239 ps at SS,
+  top-38 its skew is 205.7 ps at SS and 117.8 ps at FF, and its insertion
+  delay 735.8 ps and 456.9 ps. The partitions' own trees take 239 ps at SS,
   so the top's part has 161 ps left for a reach of 253 um to the farthest
-  partition's clock pin.
+  partition's clock pin. The flow's ECO now balances the routed clock, which
+  top-38 predates. Its routed result is not measured (run record "Clock tree
+  of the top against its targets").
 * The top's abstract blocks M6 over the whole die, and the top's router has
   put some of its wires in the partitions' M6 bands. The tile's network bus
   can use the bands only with an abstract of the top that opens them, and

@@ -437,7 +437,7 @@ With W cycles from the start of one commit's walk to the start of the next, r
 is at most 2 l / W. A walk takes at least 9 cycles and sends one probe for each
 logged line, and it first drains the requests in flight. The workload run,
 whose tasks read and write eight lines each, records 380 lookups per 1,000
-cycles with commits running (run top-34), so W is about 42 cycles there.
+cycles with commits running (run top-38), so W is about 42 cycles there.
 First touches wait for the log port in a four-place verdict queue per bank
 at the top, and a lookup goes to a bank only while its verdict has a place
 there, so a full queue stops that bank's traffic and then the ports. The
@@ -1155,7 +1155,7 @@ Synthesis maps the partition's lookup loop and the top's core-clock units
 RVT. Repair may swap a cell to its LVT twin where timing needs it. No SLVT cell
 is used. The table gives each level's placed standard cells by flavor, taps,
 fill and decap left out, with their leakage at TT from the sign-off power
-report of runs bank-19 and top-34 (``scripts/vt_mix.py``). The top's figures
+report of runs bank-22 and top-38 (``scripts/vt_mix.py``). The top's figures
 exclude the partitions, whose timing views carry no leakage.
 
 .. list-table::
@@ -1178,18 +1178,18 @@ exclude the partitions, whose timing views carry no leakage.
      - 1.7 uW
    * - ``cdu``
      - LVT
-     - 45,110 (75.3%)
-     - 6,383.6 um2 (82.2%)
-     - 66.4 uW
+     - 45,751 (76.2%)
+     - 6,470.5 um2 (82.8%)
+     - 65.7 uW
    * - ``cdu``
      - RVT
-     - 14,769 (24.7%)
-     - 1,384.1 um2 (17.8%)
+     - 14,254 (23.8%)
+     - 1,348.7 um2 (17.2%)
      - 2.5 uW
 
 LVT cells leak about 30 times as much as RVT cells of the same area here, so
 the top's logic leakage is almost all LVT. With four partitions the block's
-standard cells leak 100.6 uW at TT. The SRAM models add 128.9 uW each, a
+standard cells leak 99.9 uW at TT. The SRAM models add 128.9 uW each, a
 figure of the generated models rather than of real macros.
 
 Verification

@@ -729,7 +729,45 @@ is an estimate.
      - +3.6
      - 0
      - 0 (DRC), 0 (router)
-     - 59,938
+     - 60,005
+     - 58.8%
+   * - bank-22 (12:06, 2026-12-27)
+     - ``make signoff THREADS=12`` from a fresh clone of 69b3956, the final
+       fix of B10 with the ECO of f1a32e6
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,090
+     - 53.0%
+   * - top-38 (16:45, 2026-12-27)
+     - the same ``make signoff`` as bank-22, signed off with ``--record``
+     - ``cdu``
+     - GDS, ``signoff run`` OPEN (IR open)
+     - +13.2
+     - 0
+     - +3.6
+     - 0
+     - 0 (DRC), 0 (router)
+     - 60,005
+     - 58.8%
+   * - top-38b (16:23, 2026-12-27)
+     - the ECO of 7a4f415, with the clock balance, on top-37's routed
+       database, whose figures top-38 repeats, by its stage command in a
+       scratch folder; killed by the kernel for want of memory in the first
+       pass of its detailed route, beside top-38's sign-off; the figures are
+       the ECO's estimate before the route
+     - ``cdu``
+     - ECO, before its detailed route
+     - +29.9
+     - not recorded
+     - +10.0
+     - not recorded
+     - not reached
+     - 1,138 new or resized
      - not recorded
 
 Utilization counts cells, taps and macros over the core; at the top the
@@ -786,8 +824,9 @@ Records
 * ``limits_outline.rst``: the corrected cell limits and the outline goals,
   checked on bank-16 and top-30.
 * ``top_clock_tree.rst``: the top's clock latency by sink group on top-30,
-  the clock tree reworks judged at the tree stage, and the relay change
-  judged at global route (run top-31).
+  the clock tree reworks judged at the tree stage, the relay change judged
+  at global route (run top-31), top-38's skew by branch, and the ECO's
+  balance of the routed clock (run top-38b).
 * ``handoff_views.rst``: the standalone hand-off constraints of bank-16 and
   top-30 against sign-off.
 * ``release_fixes.rst``: a clean ``make signoff`` after the fix of design
@@ -804,16 +843,18 @@ Records
 * ``overflow_engine_fix.rst``: the fix of design review B10 in the task
   table, its tests, the path that its first form put in front of the log
   append's choice, the stopped build of that first form (runs bank-20 and
-  top-35), and the build of the final form, stopped in the top's ECO (runs
-  bank-21 and top-37).
+  top-35), the build of the final form, stopped in the top's ECO (runs
+  bank-21 and top-37), the ECO's narrower hold step run through on top-37's
+  routed database (top-37t), and the clean build of that flow (runs bank-22
+  and top-38).
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
-each level, bank-19's and top-34's, against which the sign-off check
+each level, bank-22's and top-38's, against which the sign-off check
 ``record`` compares later runs. It is written by the sign-off command.
 
 Pictures: ``cdu_bank_placed.png`` (bank-18, placed), ``cdu_bank_routed.png``
-(bank-18, routed), ``cdu_placed.png`` (top-34, placed) and ``cdu_routed.png``
-(top-34, routed), drawn by ``flow/image.py``. The partition's files are the
+(bank-18, routed), ``cdu_placed.png`` (top-38, placed) and ``cdu_routed.png``
+(top-38, routed), drawn by ``flow/image.py``. The partition's files are the
 same as bank-16's, and bank-19 repeats bank-18 exactly. Orange cells are LVT,
 blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6
 tracks kept free for the top.

@@ -324,3 +324,85 @@ recorded figures. DRC, LVS and routing pass. The own checks, among them the
 layout check's clock skew, were not run on top-37t, and its figures are not
 those of a clean build, so the pending rows stay until one is made.
 
+
+The clean build of the final flow
+---------------------------------
+
+The build is one ``make signoff THREADS=12`` from a fresh clone of 69b3956
+(runs bank-22 and top-38), started at 11:43 on 2026-12-27. Its RTL and flow
+are those of top-37t: the RTL of 86af781 and the ECO of f1a32e6. The top's
+placement database is identical to top-37's byte for byte, and so is the
+partition's final database to bank-21's. The routed databases differ in
+their bytes, but every figure of the routed top and of its ECO below equals
+top-37's and top-37t's. bank-22 gives SIGNOFF PASS with 29 checks passed and
+the same figures as bank-19 to bank-21.
+
+The top's stages repeat top-37's figures up to the routed layout: +28.6 ps
+of setup at SS and -36.2 ps and -18.6 ps of hold at SS and FF before the ECO,
+with no router marker. The ECO then repeats top-37t. It put the repeater on
+the one slew miss and 933 new cells in all, and routed their 1,773 nets
+again in one attempt with no marker. Setup read -3.1 ps in the ECO's
+extraction, and the swap of 2 cells to LVT took it to +13.2 ps.
+
+``signoff run`` in the build still had the hold and slew rows of top-34 in
+``signoff/pending``, and failed on them because nothing fails under them any
+more:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row cdu:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/hold/*/FF: nothing fails under the pending row cdu:slack:hold/*/FF: remove the row
+   OPEN  ir           0 of 2 items passed
+   FAIL  record       17 of 19 items passed
+   figures: ... synth_cells=52039 ... power_mw=103.38 period_ns=1.25 setup_slack_ns=0.013241 hold_slack_ns=0.003607 ...
+   SIGNOFF FAIL cdu (not signed off): 27 passed; failed: slack, electrical, record; open: ir; not applicable: frozen, antenna, faults
+
+With those rows taken out, ``signoff run --record`` gave:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.5461 % (at most 2), 17.8 mV at u_bank2 (210.303, 201.392) [open: tool: ...]
+           fail drop/VSS: 2.7381 % (at most 2), 19.2 mV at u_bank2 (210.303, 201.008) [open: tool: ...]
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cdu (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+The own checks of ``make signoff`` on bank-22 and top-38:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``
+     - pass, every chain of both levels, the partitions' chains through
+       the top
+   * - ``make flat-timing``
+     - fail on setup at SS in func, -1.6 ps on ``task_report_ready`` to the
+       register port's abort clock gate (sign-off +13.2 ps); every other
+       setup and hold figure met, hold +10.7 ps at SS and +3.6 ps at FF
+   * - ``make check-layout``
+     - fail on the top's clock skew (205.7 ps at SS, 117.8 ps at FF) and
+       insertion delay (735.8 ps, 456.9 ps); every other item and the
+       partition pass
+   * - ``make ir-flat``
+     - pass, 1.73% on VDD and 1.81% on VSS for both levels against 3%,
+       0.84% and 0.93% up to the partitions' straps
+   * - ``make check-slvt``
+     - pass, no SLVT cell in 87 files
+   * - ``make vt-mix``
+     - top 45,751 LVT and 14,254 RVT cells, partition 2,721 and 8,369
+   * - ``make four-state`` and ``make four-state-resets``
+     - pass, no unknown control output after reset, and none in the units'
+       state after 37 resets in mid-traffic
+   * - ``make bench-extra``
+     - pass, all seven tests, ``overflow_own_bank`` and
+       ``overflow_twice_bank`` among them
+   * - ``make check-handoff``
+     - pass, the hand-off views against sign-off's worst slack
+
+The top's skew is broken down in ``runs/top_clock_tree.rst``. The build
+took 4 hours 45 minutes to the end of the top's ``signoff run``, on 15
+cores at 12 threads, with trial runs of the ECO beside it.

@@ -3,19 +3,19 @@ cdu,bench_commit_lookups_per_1000_cycles,380
 cdu,bench_lookups_per_1000_cycles,2000
 cdu,bench_verdict_cycles,8
 cdu,bench_worst_verdict_cycles,9
-cdu,cell_area_um2,7767.7
+cdu,cell_area_um2,7819.2
 cdu,core_area_um2,96187.6
 cdu,die_area_um2,97558.2
 cdu,excepted_endpoints,336
 cdu,exceptions,14
-cdu,hold_slack_ns,-0.003514
+cdu,hold_slack_ns,0.003607
 cdu,max_delays_ns,1.25
 cdu,period_ns,1.25
-cdu,power_mw,103.587
-cdu,setup_slack_ns,0.008442
-cdu,synth_cells,49815
-cdu,timed_endpoints,30402
-cdu,wire_length_um,573489
+cdu,power_mw,103.378
+cdu,setup_slack_ns,0.013241
+cdu,synth_cells,52039
+cdu,timed_endpoints,30434
+cdu,wire_length_um,593063
 cdu_bank,bench_commit_lookups_per_1000_cycles,380
 cdu_bank,bench_lookups_per_1000_cycles,2000
 cdu_bank,bench_verdict_cycles,8

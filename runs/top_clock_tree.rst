@@ -248,3 +248,99 @@ build top-33 has top-32's tree, and the layout check gives on it:
 
 Both stand in ``signoff/pending`` with these figures. The same skew costs
 the top its setup (``release_1_0.rst``).
+
+The top of the B10 fix
+----------------------
+
+The routed top of run top-37t (``runs/overflow_engine_fix.rst``) reads
+205.7 ps of skew at SS and 117.8 ps at FF in the layout check, and its
+insertion delay 735.8 ps and 456.9 ps. We broke it down by sink group again,
+at SS from the sign-off SPEF (ps):
+
+.. code-block:: text
+
+   group                  sinks   earliest early   latest late
+   ungated registers       3526        564.9          684.3
+   gated registers         3504        534.9          735.8
+   SRAM clock pins            3        530.1          653.5
+   partitions, midway         4        614.4          697.5
+
+Three branches set the figure, and each one is estimated well at the tree
+stage and comes out differently once routed:
+
+- The log SRAM's clock is the earliest sink (530.1 ps). Its feed and relay
+  wires run 53 um on M6 and 108 um on M7, where the tree stage estimates
+  them on M5, and each came out about a quarter faster. Its pin arrives 55 ps
+  earlier than the tree stage's estimate of 584.9 ps.
+- The latest sinks are 16 probe registers of bank 0 in the south band
+  (735.8 ps). The tree builder left their leaf buffer at its H-tree point in
+  the channel, 165 um away, and the tree's long-wire repair put two
+  repeaters on the wire, so the leaf step of ``flow/cts.tcl``, which moves a
+  leaf that drives registers directly, did not see it. The wire goes round
+  bank 0 and came out 20 ps later than estimated.
+- The crossbar's verdict and lookup gates hang on a leaf in the channel
+  between the banks, behind three delay buffers of the tree stage's
+  balancing. That feed is routed round the partitions (253 um of wire for a
+  net whose pins span 70 um) and came out 36 ps later than estimated, so
+  these gates' registers end 20 to 30 ps after the ungated ones.
+
+The derates add about 80 ps of the 205.7 ps by themselves (1.05 x late less
+0.95 x early at 600 to 700 ps).
+
+Attempt 3: balance on the routed arrivals
+-----------------------------------------
+
+Attempts 1 and 2 worked at the tree stage on placement estimates, and the
+three branches above show that those estimates, not the tree's structure,
+now set the skew. Attempt 3 therefore balances the routed clock in the ECO,
+on its extracted parasitics, before hold repair (``flow/eco_clock_balance.tcl``,
+commit 3bdf81d). Each step takes the latest and the earliest sink at each
+corner and tries a change at each pin on its clock path up to its clock
+gate. A late branch takes its clock from an earlier net of the same clock
+within 15 um, which also bypasses the delay buffers ahead of it, and an
+early one gets a BUFx4 ahead of it. A change is judged as a shift of every
+sink below the pin, and the best one is made only if it narrows the skew at
+one corner and widens it at neither. It is undone if it then reads worse or
+takes setup below the ECO's 20 ps margin.
+
+On the ECO of top-37's routed database, stopped before its detailed route,
+the step made 13 changes. Each read exactly as predicted:
+
+.. code-block:: text
+
+   eco_clock_balance: routed skew 205.2 ps at SS and 117.6 ps at FF over 7037 sinks, setup floor 20.0 ps, delay buffer 24.9 28.1 14.6 16.4
+   eco_clock_balance: advance at wire9500/A, skew 184.4 ps at SS and 113.4 ps at FF, 184.4 and 113.4 expected
+   eco_clock_balance: advance at u_crossbar.g_lookup\[2\].u_lookup_gate.u_icg/CLK, skew 184.4 ps at SS and 102.9 ps at FF, 184.4 and 102.9 expected
+   eco_clock_balance: delay at cts_top_u_task_table_u_log_u_macro_clk_feed/A, skew 180.1 ps at SS and 98.6 ps at FF, 180.1 and 98.6 expected
+   ...
+   eco_clock_balance: delay at clkbuf_2_2_0_u_task_table.u_write_gate.gated_clk_split_7/A, skew 150.6 ps at SS and 97.3 ps at FF, 150.6 and 97.3 expected
+   eco_clock_balance: 6 branches moved to an earlier net, 7 delay buffers
+   eco_buffers: clock balanced, setup 29.9 ps, hold -41.0 ps, 1 slew and 0 capacitance misses
+
+A net that a change touches is timed on a placement estimate from then on,
+which for a long clock wire is as far from the routed delay as the tree
+stage's. The step therefore connects no branch to a net whose pins span more
+than 40 um and puts no delay buffer on one. The net that a moved branch
+leaves is estimated too, and only the routed result shows what that costs.
+
+Hold repair took more setup after the balance than before it. The input
+``task_report_ready`` reaches the walker's ``task_report_valid`` with
+-10.0 ps of hold on the routed top, with or without the balance. Hold repair
+buffers such a path at the port and then times the input's net on its pins
+alone (run top-27), so every path from the input pays more than it
+estimates. Without the balance that took the register port's clock gate
+from +57.1 to +21.8 ps of setup, as estimated, and with it to -11.4 ps. Hold
+repair therefore now leaves the paths from the inputs to the ECO's endpoint
+step, which puts a buffer at the endpoint alone (commit 7a4f415). With the
+balance, the same stage then read +29.9 ps of setup after hold repair and
+after the endpoint rounds, with hold at its 10 ps margin.
+
+A run of that ECO through its detailed route on the same routed database
+(run top-38b) added 1,138 new or resized cells and sent 2,173 nets to the
+router, against 933 cells and 1,773 nets in top-38's ECO. Its endpoint step
+put 269 hold buffers, against 157. The run ran
+beside top-38's sign-off and was killed by the kernel for want of memory in
+the first pass of its detailed route. It was not run again, so neither the
+balance's routed skew nor its routed setup and hold are measured. The next
+clean build of the flow gives them, and until then the skew stays listed
+with top-38's figures.
