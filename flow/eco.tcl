@@ -5,8 +5,10 @@ source flow/common.tcl
 
 # The first pass reads the routed layout. Where that has hold, slew, capacitance or clock slew to
 # repair, the buffer round (flow/eco_buffers.tcl) writes a buffered layout, and a second pass of
-# this script makes the threshold-voltage swaps on that one.
-set buffered [expr {[info exists ::env(ECO_BUFFERED)] && $::env(ECO_BUFFERED)}]
+# this script makes the threshold-voltage swaps on that one. Where the buffered layout still reads
+# a hold miss on its own parasitics, a hold round buffers those endpoints and a further pass
+# follows. ECO_BUFFERED counts the rounds before a pass.
+set buffered [expr {[info exists ::env(ECO_BUFFERED)] ? $::env(ECO_BUFFERED) : 0}]
 read_db [expr {$buffered ? "$out/5_2_buffered.odb" : "$out/5_route.odb"}]
 
 # Extraction drops the router's patches from the database, so the layout goes on from a copy
@@ -28,7 +30,7 @@ read_sdc flow/$level/func.sdc
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners { read_spef -corner $corner $out/5_2_eco_routed.spef }
 
-set stage [expr {$buffered ? "5_2_eco_buffered" : "5_2_eco_routed"}]
+set stage [expr {$buffered > 1 ? "5_2_eco_buffered_$buffered" : $buffered ? "5_2_eco_buffered" : "5_2_eco_routed"}]
 source flow/stage_report.tcl
 
 proc worst_slack_of {side} {
@@ -60,6 +62,27 @@ if {!$buffered} {
         run_step flow/eco.tcl ECO_BUFFERED=1
         exit
     }
+}
+
+# The buffer round times the nets that it changes, the clock nets of its balance among them, on
+# placement estimates, and their routed wires can read worse. Where the buffered layout reads hold
+# under 5 ps, half the level's margin, on its own parasitics, a hold round buffers the endpoints
+# under that floor, up to two rounds. A round that finds nothing to buffer ends them.
+set hold_rounds 2
+set hold_floor 5.0
+if {$buffered && $hold_before < $hold_floor && $buffered <= $hold_rounds} {
+    puts [format "eco: hold %.1f ps on the buffered layout, under %.1f ps, so hold round %d follows" \
+        $hold_before $hold_floor $buffered]
+    run_step flow/eco_buffers.tcl ECO_HOLD_ROUND=$buffered ECO_HOLD_FLOOR=$hold_floor
+    set handle [open $reports/5_2_eco_hold_$buffered.txt]
+    set inserted [lindex [regexp -inline -line {^hold_buffers_at_endpoints (\d+)$} [read $handle]] 1]
+    close $handle
+    if {$inserted eq ""} { error "eco: no hold buffer count in $reports/5_2_eco_hold_$buffered.txt" }
+    if {$inserted} {
+        run_step flow/eco.tcl ECO_BUFFERED=[expr {$buffered + 1}]
+        exit
+    }
+    puts "eco: hold round $buffered found no endpoint to buffer"
 }
 
 # Setup is repaired by threshold voltage alone: an RVT cell and its LVT twin share their layout
