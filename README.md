@@ -12,6 +12,8 @@ The layout is one `make signoff THREADS=12` from a fresh clone of 69b3956 (runs 
 
 The top's clock skew, which the layout check measures, is 205.7 ps at SS and 117.8 ps at FF on top-38 against the specification's 100 ps, more than the 167.7 ps and 103.2 ps of release 1.0. This commit adds a step to the top's ECO that balances the routed clock on its extracted arrivals (`flow/eco_clock_balance.tcl`), which the build above predates. Stopped before its detailed route on top-37's routed database, which top-38 repeats in every figure, the step took the skew from 205.2 ps and 117.6 ps to 150.6 ps and 97.3 ps in the ECO's estimate, and with a second change of this commit, in which hold repair leaves the paths from the inputs to the ECO's endpoint buffers, setup stayed at +29.9 ps there. Neither change has been routed: the one run that would have routed them (top-38b) was killed for want of memory, so the skew stays listed with top-38's figures. The record of the top's clock tree is `runs/top_clock_tree.rst`.
 
+The build of commit 40966aa, the first with that balance, missed hold in `signoff run` at TT by 10.2 ps and at FF by 19.5 ps in both modes, on scan paths between the crossbar's probe timestamp registers of bank 0. Those registers sit on the probe leaf that the balance re-feeds. The ECO's buffer round times the nets that it changes on placement estimates, and its second pass only reported the hold that the routed layout left. The ECO now follows a buffered layout that reads hold under 5 ps, on its own extracted parasitics, with up to two hold rounds: each puts a hold buffer at every endpoint under 5 ps, routes those nets and extracts again (`flow/eco.tcl`, `flow/eco_buffers.tcl`). The hold misses are listed in `signoff/pending` with their figures. The hold rounds have not yet run through a whole build. A trial of one hold round on a copy of the partition's routed layout from run bank-23, whose hold of 4.3 ps lies under the 5 ps floor, placed one buffer and started its detailed route. It was stopped before the route ended, so its result is not measured either. The build of this commit (top-39) was still in its ECO when this record was written. There the balance took the skew from 205.2/117.6 ps to 150.6/97.3 ps in the ECO's estimate, as in the earlier trial, and the routed layout read hold at -36.2 ps before the buffer round, as top-38's did.
+
 | Level | `signoff run` |
 |---|---|
 | `cdu_bank` | SIGNOFF PASS, 29 checks passed (bank-22); bank-19 to bank-21 gave the same figures |
@@ -140,7 +142,7 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` and `$PDK_ROOT/asap7`, a
 |---|---|
 | `make synth` | Netlists of both levels |
 | `make place` | Floorplan, scan stitching and placement of both levels |
-| `make views` | Clock trees, routing, the timing ECO (buffer round and threshold-voltage swaps), GDS and the hand-off views of both levels (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
+| `make views` | Clock trees, routing, the timing ECO (buffer round, hold rounds where the buffered layout reads hold under 5 ps, and threshold-voltage swaps), GDS and the hand-off views of both levels (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
 | `make signoff` | A clean build of both levels, `signoff run` at each, and the own checks |
 | `make own-checks` | Scan shift simulation, flat timing, layout targets, the top's IR drop with the partitions placed in (`make ir-flat`), both four-state simulations, the bench's extra tests, the SLVT check, the hand-off views against sign-off (`make check-handoff`) and the threshold-voltage mix (`make vt-mix`) |
 | `make power-sources` | The top's bump sources for the IR check, into `signoff/cdu_power_sources.toml` |
