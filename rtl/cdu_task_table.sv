@@ -333,16 +333,18 @@ module cdu_task_table (
   logic        append_write;
 
   // Whether a bank's head may be a ninth line, for the overflow slots below.
-  // The top bit of the head task's log count is registered, so that no
-  // 256-way read sits in front of the append's choice. The flag counts only
-  // for a head that was already a first touch on the last edge, was not taken
-  // then, and whose task's count did not change then. Otherwise the head is
-  // taken for a possible ninth line for one cycle. While the append register
-  // holds an eighth line, any head may be a ninth line of that task; the task
-  // is not compared here, since that compare sat in front of the choice.
-  logic [3:0] head_ninth;
-  logic [3:0] head_settled;
-  logic [3:0] head_overflow;
+  // The top bit of the head task's log count and the head's task are
+  // registered, so that neither the 256-way read nor the long wires from the
+  // crossbar sit in front of the append's choice. Both count only for a head
+  // that was already a first touch on the last edge and was not taken then,
+  // which is still the same queue entry. Any other head, and one whose task's
+  // count changed on the last edge, is taken for a possible ninth line for
+  // one cycle. A settled head of the task of an eighth line in the append
+  // register is a ninth line.
+  logic [3:0]      head_ninth;
+  logic [3:0]      head_settled;
+  logic [3:0][7:0] head_task_held;
+  logic [3:0]      head_overflow;
 
   for (genvar b = 0; b < 4; b++) begin : g_head_ninth
     logic [3:0] head_log_count;
@@ -351,6 +353,7 @@ module cdu_task_table (
 
     always_ff @(posedge clk) begin
       head_ninth[b] <= head_log_count[3];
+      head_task_held[b] <= head_task[b];
     end
   end
 
@@ -366,7 +369,8 @@ module cdu_task_table (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      head_overflow[b] = !head_settled[b] || head_ninth[b] || (append_valid && append_count == 4'd7);
+      head_overflow[b] = !head_settled[b] || head_ninth[b] ||
+                         (append_valid && append_count == 4'd7 && append_task == head_task_held[b]);
     end
   end
 
@@ -548,9 +552,7 @@ module cdu_task_table (
   end
 
   // Round-robin choice among the full slots, as for the append. A slot whose
-  // bank's head is a ninth line waiting for it goes first, so that a second
-  // ninth line of a bank waits for at most the rollback being sent and its
-  // own bank's.
+  // bank's head may be a ninth line waiting for it goes first.
   logic [3:0] overflow_wanted;
   logic [3:0] overflow_candidate;
 
