@@ -1,6 +1,6 @@
 # Timing ECO of one level on its routed layout's own parasitics
 set skip_lef 1
-set corners {ss ff}
+set corners {ss tt ff}
 source flow/common.tcl
 
 # The first pass reads the routed layout. Where that has hold, slew, capacitance or clock slew to
@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
-# parasitics of the routed wires, for both corners
+# parasitics of the routed wires, for every corner that sign-off times
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $out/5_2_eco_routed.spef
@@ -95,27 +95,94 @@ proc lvt_twin {inst} {
     return [lindex $cell 0]
 }
 # The swaps go on until setup has the level's margin (eco_swap_margin), if it sets one.
-set swap_margin [expr {[info exists eco_swap_margin] ? $eco_swap_margin : 0}]
 set swapped {}
-for {set round 0} {$round < 40 && [worst_slack_of max] < $swap_margin} {incr round} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -slack_max $swap_margin -sort_by_slack] {
-        foreach pin [[$path_end path] pins] {
-            set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-            if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
-            # A clock gate's delay is part of its registers' clock, so it keeps its cell.
-            if {[string match ICG* [[$inst getMaster] getName]]} continue
-            set twin [lvt_twin $inst]
-            if {$twin ne ""} { dict set candidates [$inst getName] [list [[$inst getMaster] getName] $twin] }
+proc swap_paths {margin args} {
+    global swapped
+    for {set round 0} {$round < 40} {incr round} {
+        set path_ends [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin -sort_by_slack {*}$args]
+        if {![llength $path_ends]} break
+        set candidates {}
+        foreach path_end $path_ends {
+            foreach pin [[$path_end path] pins] {
+                set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+                if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
+                # A clock gate's delay is part of its registers' clock, so it keeps its cell.
+                if {[string match ICG* [[$inst getMaster] getName]]} continue
+                set twin [lvt_twin $inst]
+                if {$twin ne ""} { dict set candidates [$inst getName] [list [[$inst getMaster] getName] $twin] }
+            }
+        }
+        if {![dict size $candidates]} break
+        dict for {name entry} $candidates {
+            lassign $entry old twin
+            replace_cell [get_cells $name] $twin
+            lappend swapped [list $name $old]
+        }
+        puts [format "eco: round %d, %d cells to LVT, setup %.1f ps" $round [dict size $candidates] [worst_slack_of max]]
+    }
+}
+set swap_margin [expr {[info exists eco_swap_margin] ? $eco_swap_margin : 0}]
+swap_paths $swap_margin
+
+# Flat timing counts the port budgets from the mean clock arrival over every register and SRAM of
+# the hierarchy, and sign-off from the mean over the top's own registers. Here each partition's
+# sinks count at its clock pin plus the mean latency of its own tree, from a session on the
+# partition's routed layout (flow/partition_clock.tcl). The later reference costs the inputs'
+# paths setup, and an earlier one the outputs', so those paths are swapped until they also have
+# that difference, with 5 ps to spare for this estimate of the flat mean and for sign-off's own
+# reading.
+if {[info exists synth_blackboxes] && [llength $synth_blackboxes]} {
+    lassign [::clock_arrival::measure clk] - - own_means
+    set sums [dict create]
+    set weights [dict create]
+    foreach corner $corners {
+        dict set sums $corner 0.0
+        dict set weights $corner 0
+    }
+    foreach partition $synth_blackboxes {
+        set partition_out [file join [file dirname $out] $partition]
+        foreach corner $corners {
+            set report $out/5_2_eco_partition_clock_$corner.txt
+            run_step flow/partition_clock.tcl LEVEL=$partition OUT=$partition_out CORNER=$corner CLOCK_OUT=$report
+            set handle [open $report]
+            set text [read $handle]
+            close $handle
+            if {![regexp -line {^sinks (\d+)$} $text -> sinks] || ![regexp -line {^mean_latency_ps (\S+)$} $text -> latency]} {
+                error "eco: no sink count or mean latency in $report"
+            }
+            dict set inside $partition $corner [list $sinks $latency]
         }
     }
-    if {![dict size $candidates]} break
-    dict for {name entry} $candidates {
-        lassign $entry old twin
-        replace_cell [get_cells $name] $twin
-        lappend swapped [list $name $old]
+    dict for {pin times} [dict get [::clock_arrival::latencies {}] clk] {
+        set cell [[[$pin instance] cell] name]
+        dict for {corner time} $times {
+            set time [sta::time_sta_ui $time]
+            if {$cell in $synth_blackboxes} {
+                lassign [dict get $inside $cell $corner] sinks latency
+                dict set sums $corner [expr {[dict get $sums $corner] + $sinks * ($time + $latency)}]
+                dict set weights $corner [expr {[dict get $weights $corner] + $sinks}]
+            } else {
+                dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+                dict set weights $corner [expr {[dict get $weights $corner] + 1}]
+            }
+        }
     }
-    puts [format "eco: round %d, %d cells to LVT, setup %.1f ps" $round [dict size $candidates] [worst_slack_of max]]
+    set later 0.0
+    set earlier 0.0
+    foreach corner $corners {
+        set flat [expr {[dict get $sums $corner] / [dict get $weights $corner]}]
+        set own [sta::time_sta_ui [dict get $own_means $corner]]
+        puts [format "eco: mean clock arrival at %s %.1f ps over the top's registers, %.1f ps over the hierarchy's %d sinks" \
+            $corner $own $flat [dict get $weights $corner]]
+        set later [expr {max($later, $flat - $own)}]
+        set earlier [expr {max($earlier, $own - $flat)}]
+    }
+    set input_margin [expr {max($swap_margin, $later + 5.0)}]
+    set output_margin [expr {max($swap_margin, $earlier + 5.0)}]
+    swap_paths $input_margin -from [all_inputs -no_clocks]
+    swap_paths $output_margin -to [all_outputs]
+    puts [format "eco: paths from the inputs swapped to %.1f ps of setup, paths to the outputs to %.1f ps" \
+        $input_margin $output_margin]
 }
 
 # The faster cells must not open a hold miss that was not there.

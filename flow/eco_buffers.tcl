@@ -7,7 +7,7 @@
 # parasitics still read a hold miss (flow/eco.tcl). Such a round places only the hold buffers at
 # the endpoints, and routes their nets.
 set skip_lef 1
-set corners {ss ff}
+set corners {ss tt ff}
 source flow/common.tcl
 
 set hold_round [expr {[info exists ::env(ECO_HOLD_ROUND)] ? $::env(ECO_HOLD_ROUND) : 0}]

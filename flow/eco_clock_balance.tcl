@@ -9,6 +9,7 @@ set balance_reach [expr {15 * $dbu}]
 set balance_delay_cell BUFx4_ASAP7_75t_L
 set balance_steps 40
 set balance_span_limit [expr {40 * $dbu}]
+set balance_corners {ss ff}
 
 # partitions count at their clock pin plus the midway latency of their own tree
 proc balance_inside_latency {cell corner} {
@@ -33,7 +34,7 @@ proc balance_inside_latency {cell corner} {
 
 # clock sinks of clk: register and macro clock pins, clock gates left out
 proc balance_sinks {} {
-    global corners
+    global balance_corners
     sta::find_timing_cmd 0
     set sinks {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -43,7 +44,7 @@ proc balance_sinks {} {
         if {[string match ICG* [$master getName]]} continue
         if {[balance_times $pin 1] eq ""} continue
         set offset {}
-        foreach corner $corners {
+        foreach corner $balance_corners {
             dict set offset $corner [expr {[$master isBlock] && ![string match fakeram* [$master getName]] \
                 ? [balance_inside_latency [$master getName] $corner] : 0.0}]
         }
@@ -54,10 +55,10 @@ proc balance_sinks {} {
 
 # arrival of clk at a pin, {ss_min ss_max ff_min ff_max} for corners ss and ff
 proc balance_times {pin {quiet 0}} {
-    global corners
+    global balance_corners
     set vertex [lindex [$pin vertices] 0]
     set times {}
-    foreach corner $corners {
+    foreach corner $balance_corners {
         foreach side {min max} {
             set time ""
             dict for {key value} [::clock_arrival::edges $vertex rise $side] {
@@ -74,7 +75,7 @@ proc balance_times {pin {quiet 0}} {
 
 # arrival at every sink, its partition's midway latency added
 proc balance_measure {sinks} {
-    global corners
+    global balance_corners
     sta::find_timing_cmd 0
     set measured {}
     foreach sink $sinks {
@@ -82,7 +83,7 @@ proc balance_measure {sinks} {
         set times {}
         set index 0
         foreach time [balance_times $pin] {
-            lappend times [expr {$time + [dict get $offset [lindex $corners [expr {$index / 2}]]]}]
+            lappend times [expr {$time + [dict get $offset [lindex $balance_corners [expr {$index / 2}]]]}]
             incr index
         }
         dict set measured $iterm $times
@@ -236,7 +237,8 @@ proc balance_subtree {pin} {
     return $sinks
 }
 
-# buffers left driving nothing go, and the net above them is routed again
+# Buffers left driving nothing go, and the net above them is routed again. A buffer on a net
+# longer than the span limit stays as a dummy load, so that the long net keeps its wire.
 proc balance_remove_unloaded {net} {
     global balance_nets balance_clock_nets
     dict set balance_nets [$net getName] $net
@@ -252,6 +254,7 @@ proc balance_remove_unloaded {net} {
         if {![string match BUF* [[$inst getMaster] getName]]} break
         set input [balance_clock_input $inst]
         set above [$input getNet]
+        if {[balance_span $above] > $::balance_span_limit} break
         dict unset balance_nets [$net getName]
         set balance_clock_nets [lsearch -all -inline -not -exact $balance_clock_nets $net]
         odb::dbInst_destroy $inst
@@ -287,7 +290,9 @@ proc balance_delay_shift {} {
 }
 
 # Half the perimeter of a net's pins. A net that a step changes is timed on a placement estimate
-# from then on, which for a long clock wire is as far from the routed delay as the tree stage was.
+# and routed again, so the balance changes no net longer than the limit. On run top-39 a 168 um
+# leaf net that it changed went from M6 and M7 to M4 and M5 when routed again, and its registers'
+# clock came 49 ps later at FF than estimated.
 proc balance_span {net} {
     set xs {}
     set ys {}
@@ -346,6 +351,7 @@ for {set step 0} {$step < $balance_steps} {incr step} {
     set trials {}
     foreach late_sink $high_sinks early_sink $low_sinks {
         foreach pin [lrange [balance_path_pins $late_sink] 0 5] {
+            if {[balance_span [$pin getNet]] > $balance_span_limit} continue
             set here [balance_times [balance_sta_pin $pin]]
             foreach choice [lrange [balance_sources $pin] 0 5] {
                 set net [lindex $choice 1]

@@ -106,9 +106,7 @@ set check_top_layer M7
 
 # asynchronous inputs and their domains, for scripts/check_flow.py
 set async_inputs {rst_n clk reg_rst_n reg_clk}
-# The ECO's threshold-voltage swaps go on until setup at the routed layout has this margin. Flat
-# timing counts the port budgets from the mean clock arrival at every register of the hierarchy,
-# which on run top-24 lay 11.1 ps later at SS than the mean over the top's own registers that
-# sign-off takes, and sign-off read the worst path 0.9 ps below the ECO's own figure; 15 ps
-# covers both, with 3 ps to spare.
+# The ECO's threshold-voltage swaps go on until setup at the routed layout has this margin. Paths
+# from the inputs and to the outputs also get the difference between the mean clock arrival that
+# flat timing counts their budgets from and the one that sign-off counts them from (flow/eco.tcl).
 set eco_swap_margin 15
