@@ -306,6 +306,14 @@ proc balance_span {net} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+proc balance_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    return $loads
+}
+
 proc balance_nearest_load {iterm net} {
     lassign [$iterm getAvgXY] - x y
     set best ""
@@ -351,7 +359,8 @@ for {set step 0} {$step < $balance_steps} {incr step} {
     set trials {}
     foreach late_sink $high_sinks early_sink $low_sinks {
         foreach pin [lrange [balance_path_pins $late_sink] 0 5] {
-            if {[balance_span [$pin getNet]] > $balance_span_limit} continue
+            # the net that the pin leaves is routed again if it keeps other loads
+            if {[balance_loads [$pin getNet]] > 1 && [balance_span [$pin getNet]] > $balance_span_limit} continue
             set here [balance_times [balance_sta_pin $pin]]
             foreach choice [lrange [balance_sources $pin] 0 5] {
                 set net [lindex $choice 1]
