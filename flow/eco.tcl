@@ -129,8 +129,9 @@ swap_paths $swap_margin
 # sinks count at its clock pin plus the mean latency of its own tree, from a session on the
 # partition's routed layout (flow/partition_clock.tcl). The later reference costs the inputs'
 # paths setup, and an earlier one the outputs', so those paths are swapped until they also have
-# that difference, with 5 ps to spare for this estimate of the flat mean and for sign-off's own
-# reading.
+# that difference, with 8 ps to spare. On top-39's routed top this estimate lay 2.7 ps under the
+# flat session's mean at SS and 1.4 ps under it at FF, and sign-off reads a path a little below
+# the ECO.
 if {[info exists synth_blackboxes] && [llength $synth_blackboxes]} {
     lassign [::clock_arrival::measure clk] - - own_means
     set sums [dict create]
@@ -177,8 +178,8 @@ if {[info exists synth_blackboxes] && [llength $synth_blackboxes]} {
         set later [expr {max($later, $flat - $own)}]
         set earlier [expr {max($earlier, $own - $flat)}]
     }
-    set input_margin [expr {max($swap_margin, $later + 5.0)}]
-    set output_margin [expr {max($swap_margin, $earlier + 5.0)}]
+    set input_margin [expr {max($swap_margin, $later + 8.0)}]
+    set output_margin [expr {max($swap_margin, $earlier + 8.0)}]
     swap_paths $input_margin -from [all_inputs -no_clocks]
     swap_paths $output_margin -to [all_outputs]
     puts [format "eco: paths from the inputs swapped to %.1f ps of setup, paths to the outputs to %.1f ps" \
