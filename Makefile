@@ -294,7 +294,7 @@ four-state-resets:
 .PHONY: four-state four-state-resets
 
 # Bench tests outside the sign-off run list, which holds twelve runs at most
-BENCH_EXTRA := begin_burst walker_begins wraps append_wait reg_resets overflow_own_bank overflow_twice_bank
+BENCH_EXTRA := begin_burst walker_begins wraps append_wait reg_resets overflow_own_bank overflow_twice_bank overflow_eighth_lines
 bench-extra:
 	status=0; for test in $(BENCH_EXTRA); do \
 	  $(PYTHON) scripts/bench_run.py --test $$test --out $(BUILD)/bench_extra/$$test || status=1; \

@@ -1910,6 +1910,115 @@ def own_bank_round(v, bank, pointer, own, lag, second=False):
     v.wait()
 
 
+# A first touch right behind its own bank's log overflow, with an overflow in
+# each of the four banks, while six other tasks append their eighth lines. An
+# eighth line in the append register may only make a head of its own task wait
+# as a possible ninth line, so the first touch must not wait for its bank's
+# overflow slot. The sweep moves the own bank's ninth line from one edge before
+# the other banks' to two after, the first touch two to four edges behind it,
+# and the first of the eighth lines from eight edges before the first touch to
+# two after, or leaves them out. Each round runs twice, the second time one
+# edge later, to move the requests against the banks' read cycle.
+#
+# The lines are drawn at random once for each bank of the first touch and
+# kept for all its rounds. Lines drawn afresh for every round, with two seeds,
+# failed in exactly the same rounds and made the file four times larger once
+# compressed.
+
+def overflow_eighth_lines(v):
+    for phase in range(2):
+        for bank in range(4):
+            for own in range(-1, 3):
+                for lag in (2, 3, 4):
+                    for eighth in list(range(-8, 3)) + [None]:
+                        eighth_round(v, random.Random(bank), phase, bank, own, lag, eighth)
+
+        # The same with a second ninth line in place of the first touch, one or
+        # two edges after the first and from the first touch's port. The first
+        # eighth line then comes from six edges before it to four after.
+        for bank in range(4):
+            for own in range(-1, 3):
+                for second in (1, 2):
+                    for eighth in list(range(-6, 5)) + [None]:
+                        eighth_round(v, random.Random(bank), phase, bank, own, second, eighth, twice=True)
+    v.end()
+
+
+def eighth_round(v, chance, phase, bank, own, lag, eighth, twice=False):
+    """Tasks A0 to A3 have eight logged lines and E0 to E5 seven, none of them
+    in the first touch's bank. Port n writes a ninth line of An into bank n at
+    edge 10 + phase, except that the first touch's bank gets its own ninth
+    line own edges later, from the port two after it. Lag edges after that,
+    task F writes a new line there from the bank's own port, or with twice
+    task X writes a ninth line. From edge eighth after that, the port before
+    the bank's writes the eighth lines of E0 to E5 into the three banks after
+    it in turn, one an edge."""
+    helper = 0x30
+    toucher = 0x31
+    fifth = 0x24
+    overflowing = [0x20 + number for number in range(4)]
+    eighth_tasks = [0x28 + number for number in range(6)]
+    last = fifth if twice else toucher
+    timestamps = {helper: 99, toucher: 100, fifth: 130}
+    timestamps.update({task: 110 + number for number, task in enumerate(eighth_tasks)})
+    timestamps.update({task: 120 + number for number, task in enumerate(overflowing)})
+    logged = {task: 8 for task in overflowing}
+    logged.update({task: 7 for task in eighth_tasks})
+    if twice:
+        logged[fifth] = 8
+
+    start = 10 + phase
+    first = start + own
+    follow = first + lag
+    target = "none" if eighth is None else f"e{follow + eighth}"
+    kind = f"twice_b{bank}_a{first}_x{follow}" if twice else f"b{bank}_a{first}_t{follow}"
+    v.case(f"overflow_eighth_lines_{kind}_{target}_p{phase}")
+
+    # random lines, each in a set of its own
+    taken = set()
+
+    def new_line(place):
+        while True:
+            index = chance.randrange(256)
+            if (place, index) not in taken:
+                taken.add((place, index))
+                return line(place, index, chance.randrange(1, 1 << 27))
+
+    others = [number for number in range(4) if number != bank]
+    for task in [helper, last] + [task for task in logged if task != last]:
+        v.req(task % 4, BEGIN, task, timestamps[task], 0)
+    v.sync()
+
+    # The logged lines go through one port, so that first touches come no
+    # faster than the log append takes them.
+    for task, count in logged.items():
+        for _ in range(count):
+            v.req(0, READ, task, timestamps[task], new_line(chance.choice(others)))
+    v.sync()
+
+    # The helper's first touch is the last append before the round and leaves
+    # the append's round-robin pointer on the bank after the first touch's,
+    # which then comes last in the append's order.
+    v.req(0, READ, helper, timestamps[helper], new_line(bank))
+    v.sync()
+    v.commit(helper)
+    v.wait()
+
+    requests = []
+    for number, task in enumerate(overflowing):
+        port = (bank + 2) % 4 if number == bank else number
+        requests.append((first if number == bank else start, 0, port, task, new_line(number)))
+    requests.append((follow, 1, bank, last, new_line(bank)))
+    if eighth is not None:
+        for number, task in enumerate(eighth_tasks):
+            place = (bank + 1 + number % 3) % 4
+            requests.append((follow + eighth + number, 2, (bank + 3) % 4, task, new_line(place)))
+    for edge, _, port, task, address in sorted(requests):
+        v.req(port, WRITE, task, timestamps[task], address, start=edge)
+    v.sync()
+    v.wait()
+
+
 def wraps(v):
     counter_wraps(v)
     timestamp_wraps(v)
@@ -1937,6 +2046,7 @@ def main():
         "append_wait": (append_wait,),
         "overflow_own_bank": (overflow_own_bank,),
         "overflow_twice_bank": (overflow_twice_bank,),
+        "overflow_eighth_lines": (overflow_eighth_lines,),
     }
     for name, builders in groups.items():
         vectors = Vectors(name)

@@ -133,6 +133,7 @@ module cdu_tb;
     logic [3:0] alt_status;
     logic [7:0] alt_other;
     longint start;
+    bit timed;
     int after_report;
     // filled in at acceptance
     longint accept_cycle;
@@ -221,6 +222,17 @@ module cdu_tb;
   int begin_margin = 1000;
   string begin_margin_note = "";
 
+  // Lookups presented at a set edge against their bound, by the case's name
+  // without its numbers
+  bit form_figures = 1'b0;
+  int form_cases[string];
+  int form_over[string][int];
+  int form_worst[string];
+  string form_worst_note[string];
+  int form_margin[string];
+  string form_margin_note[string];
+  int case_excess = 0;
+
   // mode of the traffic generator in the monitor
   typedef enum {GENERATE_NONE, GENERATE_RANDOM, GENERATE_WORKLOAD} generate_t;
   generate_t generate_mode = GENERATE_NONE;
@@ -253,16 +265,20 @@ module cdu_tb;
     return position;
   endfunction
 
-  function automatic string failure_kind(input string message);
-    string kind;
+  function automatic string without_digits(input string text);
+    string kept;
     byte character;
-    kind = "";
-    for (int i = 0; i < message.len() && i < 64; i++) begin
-      character = message.getc(i);
+    kept = "";
+    for (int i = 0; i < text.len(); i++) begin
+      character = text.getc(i);
       if (character >= 8'h30 && character <= 8'h39) continue;
-      kind = {kind, string'(character)};
+      kept = {kept, string'(character)};
     end
-    return kind;
+    return kept;
+  endfunction
+
+  function automatic string failure_kind(input string message);
+    return without_digits(message.len() > 64 ? message.substr(0, 63) : message);
   endfunction
 
   always @(posedge clk) begin
@@ -289,6 +305,55 @@ module cdu_tb;
       end
     end
     return int'(bank);
+  endfunction
+
+  function automatic void form_lookup(input request_t request, input int latency, input int bound);
+    string form;
+    string note;
+    form = without_digits(case_name);
+    note = $sformatf("latency %0d, bound %0d, %s, case %s", latency, bound, describe(request), case_name);
+    if (!form_worst.exists(form) || latency > form_worst[form]) begin
+      form_worst[form] = latency;
+      form_worst_note[form] = note;
+    end
+    if (!form_margin.exists(form) || bound - latency < form_margin[form]) begin
+      form_margin[form] = bound - latency;
+      form_margin_note[form] = note;
+    end
+    if (latency > bound && latency - bound > case_excess) begin
+      if (case_excess == 0) $display("BENCH over its bound: %s", note);
+      case_excess = latency - bound;
+    end
+  endfunction
+
+  // tally of the case just ended
+  function automatic void form_close();
+    string form;
+    form = without_digits(case_name);
+    if (!form_figures || !form_cases.exists(form)) return;
+    if (case_excess > 0) begin
+      if (!form_over[form].exists(case_excess)) form_over[form][case_excess] = 0;
+      form_over[form][case_excess]++;
+    end
+    case_excess = 0;
+  endfunction
+
+  function automatic void form_summary();
+    string over;
+    int missed;
+    foreach (form_cases[form]) begin
+      over = "";
+      missed = 0;
+      foreach (form_over[form][excess]) begin
+        over = {over, $sformatf(", %0d by %0d", form_over[form][excess], excess)};
+        missed += form_over[form][excess];
+      end
+      $display("BENCH %s: %0d cases, %0d over the bound%s", form, form_cases[form], missed, over);
+      if (form_worst.exists(form)) begin
+        $display("BENCH %s: worst lookup %s", form, form_worst_note[form]);
+        $display("BENCH %s: smallest margin %0d, %s", form, form_margin[form], form_margin_note[form]);
+      end
+    end
   endfunction
 
   function automatic bit is_access(input logic [2:0] op);
@@ -629,6 +694,7 @@ module cdu_tb;
                        6 * int'(request.own_waiting + 2) +
                        2 * int'(probes_possible[request.bank] - request.probes_done);
           if (fair_bound < bound) bound = fair_bound;
+          if (form_figures && request.timed) form_lookup(request, latency, bound);
         end else if (request.op == OP_BEGIN) begin
           // The task table takes the ports' begins in turn, so at most three
           // begins of other ports go ahead of each begin of this port. Each
@@ -1100,8 +1166,13 @@ module cdu_tb;
       count = $sscanf(text, "%s", word);
       if (count != 1 || word[0] == "#") continue;
       if (word == "case") begin
+        form_close();
         void'($sscanf(text, "case %s", case_name));
         cases++;
+        if (form_figures) begin
+          if (!form_cases.exists(without_digits(case_name))) form_cases[without_digits(case_name)] = 0;
+          form_cases[without_digits(case_name)]++;
+        end
       end else if (word == "reset") begin
         core_reset(RESET_CYCLES);
       end else if (word == "req") begin
@@ -1121,6 +1192,7 @@ module cdu_tb;
         request.alt_other = field[9][7:0];
         request.after_report = field[10] >= 64'h100 ? int'(field[10][7:0]) : -1;
         request.start = field[10] >= 64'h100 ? 0 : longint'(field[10]);
+        request.timed = field[10] != 0;
         batch.push_back(request);
         batch_port.push_back(int'(field[0][1:0]));
       end else if (word == "sync") begin
@@ -1169,6 +1241,7 @@ module cdu_tb;
       end
     end
     $fclose(file);
+    form_close();
     if (cases == 0) fail({"no cases in ", cases_folder, "/", name, ".txt"});
     $display("BENCH %0d cases from %s/%s.txt", cases, cases_folder, name);
   endtask
@@ -1695,6 +1768,8 @@ module cdu_tb;
   initial begin
     int limit_us;
     limit_us = 400;
+    // the overflow sweep with eighth lines runs about 2 ms
+    if ($test$plusargs("test=overflow_eighth_lines")) limit_us = 4000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog after %0d us in case %s", limit_us, case_name);
@@ -1734,6 +1809,11 @@ module cdu_tb;
       "reg_resets": run_reg_resets();
       "walker_begins": run_walker_begins();
       "wraps", "append_wait", "overflow_own_bank", "overflow_twice_bank": run_vectors(test_name);
+      "overflow_eighth_lines": begin
+        form_figures = 1'b1;
+        run_vectors(test_name);
+        form_summary();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk);
