@@ -1164,6 +1164,18 @@ def review(v):
         own_bank_round(v, bank, pointer, 4, 1, second=True)
         v.end()
 
+    # B10: a task's ninth line comes up in a bank with a full overflow slot
+    # while the task's eighth line, from another port, is in the append
+    # register. The ninth line must wait for the slot, or its rollback would be
+    # parked over the one waiting there. Tasks FF and 0 differ in every bit
+    # from the bank's held head task with one bit stuck at 0 or at 1.
+    for task in (0xFF, 0x00):
+        v.case(f"b10_paired_t{task:02x}")
+        for lag in (2, 5):
+            for bank in range(4):
+                paired_ninth_round(v, task, bank, lag)
+        v.end()
+
 
 # Registers
 
@@ -1907,6 +1919,45 @@ def own_bank_round(v, bank, pointer, own, lag, second=False):
         v.req(port, WRITE, task, timestamp, target, start=start)
     v.sync()
     v.commit(toucher)
+    v.wait()
+
+
+def paired_ninth_round(v, task, bank, lag):
+    """Tasks A0 to A3 have eight logged lines and the given task seven, all
+    spread over the banks. Port n writes a ninth line of An into bank n at
+    edge 4. Lag edges later the given task writes a new line into the given
+    bank and one into the bank opposite, each from that bank's port. The
+    helper leaves the append's round-robin pointer on the bank after the given
+    bank, so the overflow there is parked last and its slot is taken last. The
+    line opposite then becomes the task's eighth line and the other its ninth.
+    Which of the two is the eighth is free at the interface, so either
+    outcome passes."""
+    helper = 0x30
+    opposite = (bank + 2) % 4
+    overflowing = [0x20 + number for number in range(4)]
+    v.req(0, BEGIN, helper, 99, 0)
+    v.req(1, BEGIN, task, 100, 0)
+    for number, overflow_task in enumerate(overflowing):
+        v.req(number, BEGIN, overflow_task, 101 + number, 0)
+    v.sync()
+
+    for number, overflow_task in enumerate(overflowing):
+        for index in range(8):
+            v.req(number, READ, overflow_task, 101 + number, line(index % 4, 0x40 + 8 * number + index))
+    for index in range(7):
+        v.req(index % 4, READ, task, 100, line(index % 4, 0x90 + index))
+    v.sync()
+
+    v.req(0, READ, helper, 99, line(bank, 0x70))
+    v.sync()
+    v.commit(helper)
+    v.wait()
+
+    for number, overflow_task in enumerate(overflowing):
+        v.req(number, WRITE, overflow_task, 101 + number, line(number, 0x60 + number), start=4)
+    v.req(opposite, WRITE, task, 100, line(opposite, 0x98), start=4 + lag, alternative=(LOG_OVERFLOW, task))
+    v.req(bank, WRITE, task, 100, line(bank, 0x99), start=4 + lag, alternative=(GRANTED, 0))
+    v.sync()
     v.wait()
 
 
