@@ -384,20 +384,40 @@ following. Each is open unless its fix says otherwise.
        bank came last the first touch came up to 22 edges after acceptance.
        The interface allows 12, two more for the overflow ahead and two for
        its probe, 16 in all, and 36 of the test's 128 cases exceeded that.
-       The release 1.0 RTL gave up to 23.
+       The release 1.0 RTL gave up to 23. While eighth lines of other tasks
+       passed the log append, a first touch that does not overflow was also
+       held behind its bank's full slot, and every full slot counted as
+       wanted, so the engine served the other banks' slots first. The first
+       touch then came up to 18 edges after acceptance, and a second ninth
+       line of the bank 20, against 16.
      - moderate
      - Fixed in the RTL (``cdu_task_table``). A bank's full slot holds only
        a head that may be a ninth line, and other heads pass it. Whether a
-       head is a ninth line comes from its task's log count, registered a
-       cycle before; a head that has just come up, or whose task's count has
-       just changed, counts as a possible ninth line for that one cycle, as
-       does every head while the append register holds an eighth line. A
-       full slot whose bank's head waits for it is served first, and the
-       engine takes the next slot on the edge that sends a probe. The top of
-       this RTL is laid out in run top-38 (run record "Overflow slots that
-       hold only ninth lines").
-     - test ``overflow_own_bank``, and test ``overflow_twice_bank`` with a
-       second ninth line in the first touch's bank (``make bench-extra``)
+       head is a ninth line comes from its task's log count and its task,
+       both registered a cycle before. A head that has just come up, or
+       whose task's count has just changed, counts as a possible ninth line
+       for that one cycle, and a head of the task whose eighth line is in
+       the append register is a ninth line. A full slot whose bank's head
+       may be a ninth line is served first, and the engine takes the next
+       slot on the edge that sends a probe.
+     - test ``overflow_own_bank``, test ``overflow_twice_bank`` with a
+       second ninth line in the first touch's bank, and test
+       ``overflow_eighth_lines`` with eighth lines of other tasks passing
+       the log append (``make bench-extra``), and the ``b10_*`` cases of
+       sign-off's run ``review``, among them a ninth line beside its task's
+       eighth line while its bank's slot is full
+   * - B11
+     - A logged read to an idle bank waited nine cycles at its port's head in
+       the crossbar, behind an earlier request of the same port to a bank
+       with four lookups in flight, which the log append held up while it
+       took one first touch a cycle. The read came 16 edges after acceptance
+       where the bench allows 14. It was seen in 1 of 1,152 rounds of a draft
+       of test ``overflow_eighth_lines`` that logged lines from all four
+       ports at once, on the RTL both before and after the mend of B10.
+     - moderate
+     - Open. Not analysed further. The interface's bound does not count a
+       wait behind a request of the same port to a busy bank.
+     - none (the kept test logs its lines from one port)
    * - V1
      - The top's abstract blocks M6 over the whole die, so the tile's
        router sees none of the M6 tracks that the partitions leave for the

@@ -9,12 +9,16 @@ clock ``clk`` at 800 MHz, with the register port on its own asynchronous
 edges, and its supply comes in from above on M9. The tile cannot route over
 the block below M8.
 
-The RTL of the block mends design review B10 in the task table (run record
-"Overflow slots that hold only ninth lines"). Its layout is runs bank-22 and
-top-38, one ``make signoff THREADS=12`` from a fresh clone of commit
-69b3956, judged by ``signoff run --record``. The partition gives SIGNOFF
-PASS. The top meets setup, hold, slew and capacitance at every corner in
-both modes, and its IR check is open on a fault of the sign-off command, so
+The RTL of the block mends design review B10 in the task table, in the case
+where eighth lines of other tasks pass the log append too (run records
+"Overflow slots that hold only ninth lines" and "Hold and skew of the routed
+clock balance"). That RTL has not yet been laid out to the end. The last
+complete layout is runs bank-22 and top-38, one ``make signoff THREADS=12``
+from a fresh clone of commit 69b3956, judged by ``signoff run --record``,
+whose task table still holds a first touch behind its bank's full overflow
+slot while an eighth line of another task passes the log append. The
+partition gives SIGNOFF PASS. The top meets setup, hold, slew and
+capacitance at every corner in both modes, and its IR check is open on a fault of the sign-off command, so
 the block is not signed off (see Open items). Figures that name no
 run come from runs bank-18 and top-33, the build of release 1.0 (run record
 "Release 1.0"), whose floorplan, pins, constraints and flow the current build
@@ -690,7 +694,9 @@ matter at integration.
   at FF.
   The flat session counts the port budgets from the mean over every register
   and SRAM of both levels, where sign-off counts them from the mean over the
-  top's own registers.
+  top's own registers. The flow's ECO now estimates that difference and
+  holds the paths from the inputs and to the outputs to it, which top-38
+  predates (run record "Hold and skew of the routed clock balance").
 * The top's static IR drop by the sign-off command reads 2.55% on VDD and
   2.74% on VSS against the top's 2%. This is a fault of the command, listed
   in ``signoff/pending`` under a ``tool:`` reason. Its check loads each
@@ -705,9 +711,13 @@ matter at integration.
   top-38 its skew is 205.7 ps at SS and 117.8 ps at FF, and its insertion
   delay 735.8 ps and 456.9 ps. The partitions' own trees take 239 ps at SS,
   so the top's part has 161 ps left for a reach of 253 um to the farthest
-  partition's clock pin. The flow's ECO now balances the routed clock, which
-  top-38 predates. Its routed result is not measured (run record "Clock tree
-  of the top against its targets").
+  partition's clock pin. The flow's ECO balances the routed clock, which
+  top-38 predates. On the routed top of commit 42f32e9 (run top-39) the
+  balance read 151.4 ps at SS and 110.8 ps at FF after its buffer round,
+  because a long leaf net that it changed came out slower once routed again.
+  The ECO now changes no clock net over 40 um, and that form has not yet
+  been routed (run records "Clock tree of the top against its targets" and
+  "Hold and skew of the routed clock balance").
 * The top's abstract blocks M6 over the whole die, and the top's router has
   put some of its wires in the partitions' M6 bands. The tile's network bus
   can use the bands only with an abstract of the top that opens them, and

@@ -577,11 +577,13 @@ slots in turn, reads each task's timestamp and sends the probe, which takes
 about three cycles a slot. A ninth line waits while its own bank's slot is
 full or about to be filled, and such a slot is served first. Other first
 touches pass a full slot, so an overflow never holds the log append of another
-bank, and holds a first touch of its own bank that does not overflow for at
-most one cycle. The task table knows a head for a ninth line from its task's
-log count, registered a cycle before. It takes a head that has just come up,
-or whose task's count has just changed, for a possible ninth line for that
-cycle, and every head while the append register holds an eighth line.
+bank. The task table knows a head for a ninth line from its task's log count,
+registered a cycle before. It takes a head that has just come up, or whose
+task's count has just changed, for a possible ninth line for that cycle, and a
+head of the task whose eighth line is in the append register for a ninth line.
+A first touch that does not overflow therefore waits behind its own bank's
+full slot only in the cycle after it comes up and in the cycle after each
+change of its task's log count.
 
 
 Counters and wrap-around

@@ -769,6 +769,69 @@ is an estimate.
      - not reached
      - 1,138 new or resized
      - not recorded
+   * - bank-23 (08:05, 2026-12-28)
+     - ``make signoff THREADS=12`` from a fresh clone of 42f32e9, the ECO's
+       hold rounds
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,089
+     - 53.0%
+   * - top-39 (14:32, 2026-12-28)
+     - the same ``make signoff`` as bank-23; stopped in the ECO's first hold
+       round when the session ended; the figures are the ECO's buffered
+       layout on its own parasitics (``runs/clock_balance_routes.rst``)
+     - ``cdu``
+     - ECO, after the buffer round
+     - +37.2
+     - 0
+     - -19.5 (FF), +5.9 (SS)
+     - not recorded
+     - 0 (router, after the buffer round)
+     - 60,137
+     - not recorded
+   * - top-39t (TRIAL_TIME, 2026-12-28)
+     - the ECO of b72a7a1 with the balance of 7dacf73, on a copy of top-39's
+       routed database, by its stage command in a scratch folder; stopped
+       before its hold round's detailed route, beside top-40's
+     - ``cdu``
+     - ECO, after the buffer round
+     - TRIAL_SETUP
+     - TRIAL_TNS
+     - TRIAL_HOLD
+     - not recorded
+     - TRIAL_DRC
+     - TRIAL_CELLS
+     - not recorded
+   * - bank-24 (17:07, 2026-12-28)
+     - ``make signoff THREADS=12`` from a fresh clone of e69300a, moved to
+       6259de3 before any stage read a changed file (the top's synthesis read
+       a comment that 6259de3 changes)
+     - ``cdu_bank``
+     - GDS, ``signoff run`` PASS
+     - +108.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (DRC), 0 (router)
+     - 11,089
+     - 53.0%
+   * - top-40 (running)
+     - the same ``make signoff`` as bank-24; in detailed routing when this
+       record was written
+     - ``cdu``
+     - TOP40_STAGE
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
 
 Utilization counts cells, taps and macros over the core; at the top the
 partitions count as macros. The cell counts are placed cells, except where a
@@ -847,6 +910,10 @@ Records
   bank-21 and top-37), the ECO's narrower hold step run through on top-37's
   routed database (top-37t), and the clean build of that flow (runs bank-22
   and top-38).
+* ``clock_balance_routes.rst``: the hold and skew that the ECO's balance of
+  the routed clock lost on top-39 when it routed a long leaf net again, the
+  balance kept off such nets (run top-39t), and the estimate of flat
+  timing's clock reference.
 
 ``signoff.csv`` holds the figures of the last full ``signoff run --record`` of
 each level, bank-22's and top-38's, against which the sign-off check

@@ -6,13 +6,11 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 ## Current build
 
-The RTL of this commit also mends design review B10. A first touch queued right behind its own bank's log overflow now passes that bank's full overflow slot unless it is a ninth line itself, and the task table serves first the slot of a bank whose ninth line waits for it (`runs/overflow_engine_fix.rst`). Tests `overflow_own_bank` and the new `overflow_twice_bank` pass, and so do the bench, coverage and mutant bars of `signoff run` and the four-state simulations.
+This commit's RTL mends design review B10 in the task table for the case in which eighth lines of other tasks pass the log append. A head is held for a ninth line by an eighth line in the append register only when it belongs to that line's task, compared on the head's task as registered a cycle before, so the compare sits behind flops on both sides. Test `overflow_eighth_lines` (`make bench-extra`) sweeps that case over 1,920 rounds to the interface's bound. It fails on the RTL before the change, with a first touch at up to 18 edges and a ninth line at up to 20 against 16, and passes here, with the first touch at 13 edges at worst and the ninth lines exactly at their bound.
 
-The layout is one `make signoff THREADS=12` from a fresh clone of 69b3956 (runs bank-22 and top-38, `runs/overflow_engine_fix.rst`). The partition gives SIGNOFF PASS again, with the figures of bank-19 to bank-21. The top meets setup with +13.2 ps at SS and hold with +3.6 ps at FF in both modes, and no pin is over its slew or capacitance limit. DRC, LVS and routing pass at both levels. The top's one open sign-off check is its IR drop, a fault of the sign-off command for which `make ir-flat` stands in.
+The flow's ECO changes no clock net longer than 40 um, times TT as well as SS and FF, and holds the paths from the inputs and to the outputs to the difference between flat timing's clock reference and sign-off's (`runs/clock_balance_routes.rst`). Those three changes answer the hold misses at TT and FF that the build of 40966aa showed in `signoff run`, the skew that the ECO's clock balance lost once routed, and the flat-timing miss of 1.6 ps.
 
-The top's clock skew, which the layout check measures, is 205.7 ps at SS and 117.8 ps at FF on top-38 against the specification's 100 ps, more than the 167.7 ps and 103.2 ps of release 1.0. This commit adds a step to the top's ECO that balances the routed clock on its extracted arrivals (`flow/eco_clock_balance.tcl`), which the build above predates. Stopped before its detailed route on top-37's routed database, which top-38 repeats in every figure, the step took the skew from 205.2 ps and 117.6 ps to 150.6 ps and 97.3 ps in the ECO's estimate, and with a second change of this commit, in which hold repair leaves the paths from the inputs to the ECO's endpoint buffers, setup stayed at +29.9 ps there. Neither change has been routed: the one run that would have routed them (top-38b) was killed for want of memory, so the skew stays listed with top-38's figures. The record of the top's clock tree is `runs/top_clock_tree.rst`.
-
-The build of commit 40966aa, the first with that balance, missed hold in `signoff run` at TT by 10.2 ps and at FF by 19.5 ps in both modes, on scan paths between the crossbar's probe timestamp registers of bank 0. Those registers sit on the probe leaf that the balance re-feeds. The ECO's buffer round times the nets that it changes on placement estimates, and its second pass only reported the hold that the routed layout left. The ECO now follows a buffered layout that reads hold under 5 ps, on its own extracted parasitics, with up to two hold rounds: each puts a hold buffer at every endpoint under 5 ps, routes those nets and extracts again (`flow/eco.tcl`, `flow/eco_buffers.tcl`). The hold misses are listed in `signoff/pending` with their figures. The hold rounds have not yet run through a whole build. A trial of one hold round on a copy of the partition's routed layout from run bank-23, whose hold of 4.3 ps lies under the 5 ps floor, placed one buffer and started its detailed route. It was stopped before the route ended, so its result is not measured either. The build of this commit (top-39) was still in its ECO when this record was written. There the balance took the skew from 205.2/117.6 ps to 150.6/97.3 ps in the ECO's estimate, as in the earlier trial, and the routed layout read hold at -36.2 ps before the buffer round, as top-38's did.
+This commit has not been laid out to the end. Its build, `make signoff THREADS=12` from a fresh clone (runs bank-24 and top-40), gave SIGNOFF PASS on the partition with the figures of bank-22 and bank-23, and its top was in detailed routing when this record was written. A whole build takes more than seven hours. Every layout figure in this README is therefore from the last complete build, runs bank-22 and top-38 of commit 69b3956, whose task table still has the fault above and whose ECO has none of the three changes. On top-38 the partition gives SIGNOFF PASS and the top SIGNOFF OPEN on its IR check alone, a fault of the sign-off command for which `make ir-flat` stands in. The top's clock skew there is 205.7 ps at SS and 117.8 ps at FF, and flat timing misses setup by 1.6 ps. `signoff/pending` lists the hold misses of 40966aa's build, the skew and flat timing until a build of this commit measures them.
 
 | Level | `signoff run` |
 |---|---|
@@ -21,7 +19,7 @@ The build of commit 40966aa, the first with that balance, missed hold in `signof
 
 The partition is signed off. The top is not, since its IR check stays open on a fault of the sign-off command. The own checks that fail are listed under Open items, and `signoff/pending` holds each open item with its figure and cause.
 
-The build is made from a clean checkout with `make signoff THREADS=12`, which took 4 hours 45 minutes to the top's `signoff run` on 15 cores for top-38. The top's detailed route needs about 31 GB of memory. The layouts repeat at a fixed thread count: top-38's placement equals top-37's byte for byte, and its routed figures equal top-37's. The figures here are from 12 threads.
+The build is made from a clean checkout with `make signoff THREADS=12`. Top-38's took 4 hours 45 minutes to the top's `signoff run` on 15 cores. Top-39's, of commit 42f32e9, whose ECO balances the routed clock and adds hold rounds, was still in its ECO after seven hours, when the session that ran it ended. The top's detailed route needs about 31 GB of memory. The layouts repeat at a fixed thread count: top-38's placement equals top-37's byte for byte, and its routed figures equal top-37's. The figures here are from 12 threads.
 
 ## Release 1.0
 
@@ -58,8 +56,8 @@ Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The layout figure
 | Top aspect ratio | about 1.5:1 | 1.48:1 (379.9 x 256.8 um) | top-38, `make check-layout` |
 | Channels between partitions | at most 12 um | 11.97 um | top-38, `make check-layout` |
 | Routing layers | partition M1 to M6 with a third of M6 free, top to M7, supply M8 and M9 | partition to M6 with 78.0% of the M6 tracks free; top to M7 | bank-22, top-38, `make check-layout` |
-| Coverage of the RTL by the bench | 90% of lines and branches | top 99.9% of lines and 99.1% of branches, partition 100% and 100% | bank-22, top-38, `signoff run` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (29 of 30 by the design's own bench); top 30 of 30 and 19 of 20 | bank-22, top-38, `signoff run` |
+| Coverage of the RTL by the bench | 90% of lines and branches | top 99.9% of lines and 99.1% of branches (870 of 871 and 316 of 319 on this commit's RTL), partition 100% and 100% | bank-22, top-38, `signoff run`; this commit, `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (29 of 30 by the design's own bench); top 30 of 30 and 19 of 20, on top-38 and on this commit's RTL | bank-22, top-38, `signoff run`; this commit, `signoff run --only mutants` |
 | Protocol model | no counterexample | all four runs pass | `make model`, commit e459b56 |
 | DRC and LVS | clean | clean at both levels, no routing marker | bank-22, top-38, `signoff run` |
 
@@ -72,9 +70,9 @@ The RTL was frozen at commit 0edcb94. Two faults that the exact check of the ran
 The top is not signed off. `signoff/pending` lists each open item with its figure and cause. The fix of B10 and its builds are described in `runs/overflow_engine_fix.rst`, the top's clock tree in `runs/top_clock_tree.rst`, release 1.0 in `runs/release_1_0.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-38), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.73% on VDD and 1.81% on VSS for both levels together against the 3% per rail of the requirements, and 0.84% and 0.93% up to the partitions' straps (run top-38; top-34 read 1.57% and 1.59%). The partition alone drops 0.31% against its 1%. The sign-off check gave the same figures again with signoff 1.6d on top-29 to top-38.
-- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-38 its skew is 205.7 ps at SS and 117.8 ps at FF, and its insertion delay 735.8 ps and 456.9 ps (release 1.0, top-33: 167.7/103.2 and 745.5/457.6 ps). Three sinks set the skew, each estimated well at the tree stage and routed differently: the log SRAM's clock wires go to M6 and M7 and come 55 ps early, a probe gate's far leaf goes round bank 0, and the crossbar gates' feed goes round the partitions. The derates add about 80 ps. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um. Three reworks are recorded in `runs/top_clock_tree.rst`, the third of which, the ECO's balance of the routed clock, is in the flow of this commit but not in top-38. Stopped before its detailed route on top-37's routed database, it reads 150.6 ps and 97.3 ps in the ECO's estimate, but its routed result is not measured (run top-38b was killed for want of memory). The tree stage and global routing still read the constraints before any parasitics (design review V6), and the tree's root buffer is a BUFx8 (V7).
+- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-38 its skew is 205.7 ps at SS and 117.8 ps at FF, and its insertion delay 735.8 ps and 456.9 ps (release 1.0, top-33: 167.7/103.2 and 745.5/457.6 ps). Three sinks set the skew, each estimated well at the tree stage and routed differently: the log SRAM's clock wires go to M6 and M7 and come 55 ps early, a probe gate's far leaf goes round bank 0, and the crossbar gates' feed goes round the partitions. The derates add about 80 ps. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um. Three reworks are recorded in `runs/top_clock_tree.rst`, the third of which, the ECO's balance of the routed clock, is in the flow of this commit but not in top-38. On top-39 it estimated 150.6 ps and 97.3 ps and read 151.4 ps and 110.8 ps on its buffered layout, because a 168 um leaf net that it changed was routed again on lower layers. The ECO now changes no clock net over 40 um. On a copy of top-39's routed layout (run top-39t) that form estimates 150.6 ps and 101.6 ps, and its routed result is given in `runs/clock_balance_routes.rst`. The tree stage and global routing still read the constraints before any parasitics (design review V6), and the tree's root buffer is a BUFx8 (V7).
 - Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). It then over-repairs a path from an input and costs every other path from that input its setup. In the ECO of this commit, hold repair leaves the paths from the inputs to the endpoint buffers, which top-38 predates. There the ECO's timing pass swapped 2 cells to their LVT twins to keep setup at its 15 ps margin.
-- Flat timing (`make flat-timing`) on top-38 misses setup at SS by 1.6 ps in the functional mode, on the input `task_report_ready` to the register port's abort clock gate, where `signoff run` reads +13.2 ps on the same path. Every other figure is met flat, hold among them (+10.7 ps at SS, +3.6 ps at FF, in both modes). The flat session takes the port budgets at the mean clock arrival over every register of the hierarchy, and sign-off at the mean over the top's own registers, with the partitions seen through their timing views.
+- Flat timing (`make flat-timing`) on top-38 misses setup at SS by 1.6 ps in the functional mode, on the input `task_report_ready` to the register port's abort clock gate, where `signoff run` reads +13.2 ps on the same path. Every other figure is met flat, hold among them (+10.7 ps at SS, +3.6 ps at FF, in both modes). The flat session takes the port budgets at the mean clock arrival over every register of the hierarchy, and sign-off at the mean over the top's own registers, with the partitions seen through their timing views. On top-39's routed layout the two lie 12.0 ps apart at SS. The ECO of this commit estimates that difference and swaps the paths from the inputs and to the outputs until they have it with 8 ps to spare, which top-38 predates.
 - The partition's hold margin is +4.3 ps at the fast corner.
 - The SRAM macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off takes them as their LEF pins in DRC and LVS.
 - The whole block synthesizes to about 87,000 cells against the requirements' estimate of 111,000. The partition is 8,811 cells against 24,000 first estimated, and the top is 52,039 against 15,000, because it keeps the state of 256 tasks in flip-flops. The plan was corrected to 9,000 and 50,000 cells (specification, section Cell counts and queue depth), and the cell limits are twice that.
