@@ -794,23 +794,25 @@ is an estimate.
      - 0 (router, after the buffer round)
      - 60,137
      - not recorded
-   * - top-39t (TRIAL_TIME, 2026-12-28)
+   * - top-39t (19:25, 2026-12-28)
      - the ECO of b72a7a1 with the balance of 7dacf73, on a copy of top-39's
-       routed database, by its stage command in a scratch folder; stopped
-       before its hold round's detailed route, beside top-40's
+       routed database, by its stage command in a scratch folder; the
+       figures are the ECO's last pass on its own parasitics, after the
+       buffer round and one hold round
      - ``cdu``
-     - ECO, after the buffer round
-     - TRIAL_SETUP
-     - TRIAL_TNS
-     - TRIAL_HOLD
+     - ECO
+     - +30.0
+     - 0
+     - +5.0 (FF), +10.3 (TT), +8.5 (SS)
      - not recorded
-     - TRIAL_DRC
-     - TRIAL_CELLS
+     - 0 (router)
+     - 60,128
      - not recorded
    * - bank-24 (17:07, 2026-12-28)
      - ``make signoff THREADS=12`` from a fresh clone of e69300a, moved to
-       6259de3 before any stage read a changed file (the top's synthesis read
-       a comment that 6259de3 changes)
+       6259de3 before any stage read a changed file, but for the top's
+       synthesis, which read the top's settings before one comment in them
+       changed
      - ``cdu_bank``
      - GDS, ``signoff run`` PASS
      - +108.8
@@ -820,17 +822,18 @@ is an estimate.
      - 0 (DRC), 0 (router)
      - 11,089
      - 53.0%
-   * - top-40 (running)
-     - the same ``make signoff`` as bank-24; in detailed routing when this
-       record was written
+   * - top-40 (20:02, 2026-12-28)
+     - the same ``make signoff`` as bank-24; stopped after the global
+       route, before the detailed route; the figures are the flow's
+       estimate at global route
      - ``cdu``
-     - TOP40_STAGE
+     - global route
+     - -18.8
+     - -59.9
+     - -6.8 (FF), -3.1 (SS)
+     - 0
      - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not recorded
+     - 58,130
      - not recorded
 
 Utilization counts cells, taps and macros over the core; at the top the
@@ -920,8 +923,8 @@ each level, bank-22's and top-38's, against which the sign-off check
 ``record`` compares later runs. It is written by the sign-off command.
 
 Pictures: ``cdu_bank_placed.png`` (bank-18, placed), ``cdu_bank_routed.png``
-(bank-18, routed), ``cdu_placed.png`` (top-38, placed) and ``cdu_routed.png``
-(top-38, routed), drawn by ``flow/image.py``. The partition's files are the
+(bank-18, routed), ``cdu_placed.png`` (top-40, placed, of the RTL of
+e69300a) and ``cdu_routed.png`` (top-38, routed), drawn by ``flow/image.py``. The partition's files are the
 same as bank-16's, and bank-19 repeats bank-18 exactly. Orange cells are LVT,
 blue RVT, red pins, grey boxes macros or partitions, hatched bands the M6
 tracks kept free for the top.

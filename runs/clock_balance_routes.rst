@@ -106,8 +106,29 @@ with no marker. On its own parasitics the buffered layout reads:
      - 100.7 ps
 
 Both skews now lie under the release 1.0 figures of 167.7 ps and 103.2 ps,
-though not under the specification's 100 ps at SS. The hold of 4.7 ps at FF
-lies under the ECO's floor of 5 ps, so the first hold round followed.
+though not under the specification's 100 ps at either corner. The hold of
+4.7 ps at FF lies under the ECO's floor of 5 ps, so the first hold round
+followed. It put 4 buffers at endpoints, and its detailed route of 7 nets
+ended with no marker after a pass over the whole top. The ECO's last pass
+then read, on the layout's own parasitics:
+
+.. code-block:: text
+
+   stage 5_2_eco
+   setup_ss_wns_ps 30.0
+   hold_ss_wns_ps 8.5
+   setup_tt_wns_ps 176.5
+   hold_tt_wns_ps 10.3
+   setup_ff_wns_ps 247.6
+   hold_ff_wns_ps 5.0
+   eco: paths from the inputs swapped to 17.7 ps of setup, paths to the outputs to 15.0 ps
+   eco: 0 cells swapped to LVT
+
+The flat reference there lay 9.7 ps after the top's own at SS, as
+estimated. No path from an input was under 17.7 ps, so no cell was swapped.
+The whole trial took 3 hours 35 minutes at 10 threads, beside the build
+below and the test runs. No final stage, ``signoff run`` or flat timing was
+run on it.
 
 Flat timing's reference
 -----------------------
@@ -150,6 +171,7 @@ own parasitics, as ``make flat-timing`` does. The four partitions hold
 Not measured
 ------------
 
-Top-39t's routed result and its hold rounds are reported below when they
-ran. The build of this flow is runs bank-24 and top-40 (see ``README.rst``
-of this folder).
+Sign-off has not timed top-39t, and the build of this flow, runs bank-24
+and top-40, stopped after the top's global route (see ``README.rst`` of
+this folder). So the hold at TT and FF, the skew and flat timing of a whole
+build of this flow are not measured yet.

@@ -8,9 +8,9 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 This commit's RTL mends design review B10 in the task table for the case in which eighth lines of other tasks pass the log append. A head is held for a ninth line by an eighth line in the append register only when it belongs to that line's task, compared on the head's task as registered a cycle before, so the compare sits behind flops on both sides. Test `overflow_eighth_lines` (`make bench-extra`) sweeps that case over 1,920 rounds to the interface's bound. It fails on the RTL before the change, with a first touch at up to 18 edges and a ninth line at up to 20 against 16, and passes here, with the first touch at 13 edges at worst and the ninth lines exactly at their bound.
 
-The flow's ECO changes no clock net longer than 40 um, times TT as well as SS and FF, and holds the paths from the inputs and to the outputs to the difference between flat timing's clock reference and sign-off's (`runs/clock_balance_routes.rst`). Those three changes answer the hold misses at TT and FF that the build of 40966aa showed in `signoff run`, the skew that the ECO's clock balance lost once routed, and the flat-timing miss of 1.6 ps.
+The flow's ECO changes no clock net longer than 40 um, times TT as well as SS and FF, and holds the paths from the inputs and to the outputs to the difference between flat timing's clock reference and sign-off's (`runs/clock_balance_routes.rst`). Those three changes answer the hold misses at TT and FF that the build of 40966aa showed in `signoff run`, the skew that the ECO's clock balance lost once routed, and the flat-timing miss of 1.6 ps. On a copy of top-39's routed layout (run top-39t) the ECO of this commit ended with hold at +5.0 ps at FF, +10.3 ps at TT and +8.5 ps at SS, setup at +30.0 ps and the skew at 149.2 ps at SS and 100.7 ps at FF, on its own parasitics. Top-39 itself had read -19.5 ps of hold at FF and 151.4/110.8 ps of skew after the ECO's buffer round.
 
-This commit has not been laid out to the end. Its build, `make signoff THREADS=12` from a fresh clone (runs bank-24 and top-40), gave SIGNOFF PASS on the partition with the figures of bank-22 and bank-23, and its top was in detailed routing when this record was written. A whole build takes more than seven hours. Every layout figure in this README is therefore from the last complete build, runs bank-22 and top-38 of commit 69b3956, whose task table still has the fault above and whose ECO has none of the three changes. On top-38 the partition gives SIGNOFF PASS and the top SIGNOFF OPEN on its IR check alone, a fault of the sign-off command for which `make ir-flat` stands in. The top's clock skew there is 205.7 ps at SS and 117.8 ps at FF, and flat timing misses setup by 1.6 ps. `signoff/pending` lists the hold misses of 40966aa's build, the skew and flat timing until a build of this commit measures them.
+This commit has not been laid out to the end. Its build, `make signoff THREADS=12` from a fresh clone of e69300a that was moved to 6259de3 before any stage read a file that changed, so that its layout inputs are this commit's (runs bank-24 and top-40), gave SIGNOFF PASS on the partition with the figures of bank-22 and bank-23. Its top was stopped after global routing, before a detailed route of about three hours that could not have ended within the session, and its stages so far are kept for the next one. A whole build takes more than seven hours. Every layout figure in this README is therefore from the last complete build, runs bank-22 and top-38 of commit 69b3956, whose task table still has the fault above and whose ECO has none of the three changes. On top-38 the partition gives SIGNOFF PASS and the top SIGNOFF OPEN on its IR check alone, a fault of the sign-off command for which `make ir-flat` stands in. The top's clock skew there is 205.7 ps at SS and 117.8 ps at FF, and flat timing misses setup by 1.6 ps. `signoff/pending` lists the hold misses of 40966aa's build, the skew and flat timing until a build of this commit measures them.
 
 | Level | `signoff run` |
 |---|---|
@@ -63,14 +63,14 @@ Timing targets hold at SS 0.63 V 100 C and at FF, with 5% OCV. The layout figure
 
 ## RTL freeze
 
-The RTL was frozen at commit 0edcb94. Two faults that the exact check of the random runs found, design review findings B4 and B5, were then fixed in the task table and the crossbar, both at the top, and release 1.0 holds that fix. After the release, B3 and B9 were fixed in the register port and B7 in the task table (commit 3aee4d2), and B10 in the task table after that. The partition's RTL is unchanged. The bench reaches 99.9% of the top's lines and 99.1% of its branches, and both levels pass the mutant bars. From here on an RTL change needs a reason from a report, the design review or a failing test, and CI checks coverage on every change. Finding B1 of the design review, a burst of begins that name a parent, was fixed in the interface specification (section Verdict) and not in the RTL. The child list's single port takes one such begin every other cycle, so the interface now adds two cycles for each begin ahead at the task table. Test `begin_burst` checks that bound. It runs outside `signoff run`, whose list of twelve bench runs is full, with `make bench-extra` in CI and in `make signoff`.
+The RTL was frozen at commit 0edcb94. Two faults that the exact check of the random runs found, design review findings B4 and B5, were then fixed in the task table and the crossbar, both at the top, and release 1.0 holds that fix. After the release, B3 and B9 were fixed in the register port and B7 in the task table (commit 3aee4d2), and B10 in the task table after that, completed for eighth lines of other tasks in the log append by commit e69300a after test `overflow_eighth_lines` failed. The partition's RTL is unchanged. The bench reaches 99.9% of the top's lines and 99.1% of its branches, and both levels pass the mutant bars. From here on an RTL change needs a reason from a report, the design review or a failing test, and CI checks coverage on every change. Finding B1 of the design review, a burst of begins that name a parent, was fixed in the interface specification (section Verdict) and not in the RTL. The child list's single port takes one such begin every other cycle, so the interface now adds two cycles for each begin ahead at the task table. Test `begin_burst` checks that bound. It runs outside `signoff run`, whose list of twelve bench runs is full, with `make bench-extra` in CI and in `make signoff`.
 
 ## Open items
 
 The top is not signed off. `signoff/pending` lists each open item with its figure and cause. The fix of B10 and its builds are described in `runs/overflow_engine_fix.rst`, the top's clock tree in `runs/top_clock_tree.rst`, release 1.0 in `runs/release_1_0.rst`, and earlier runs in the records that `runs/README.rst` lists.
 
 - The top's static IR drop reads 2.55% on VDD and 2.74% on VSS against 2% in sign-off (runs top-11 to top-38), worst at partition `u_bank2`. This is a fault of the sign-off command, listed as such in `signoff/pending`. Its ir check loads each partition's whole power at one node of the top's grid, at the partition's centre, while the partition draws it through its own M6 straps over its whole area. The own check `make ir-flat` stands in for it. It places each partition's grid, cells and SRAMs in the top and reads 1.73% on VDD and 1.81% on VSS for both levels together against the 3% per rail of the requirements, and 0.84% and 0.93% up to the partitions' straps (run top-38; top-34 read 1.57% and 1.59%). The partition alone drops 0.31% against its 1%. The sign-off check gave the same figures again with signoff 1.6d on top-29 to top-38.
-- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-38 its skew is 205.7 ps at SS and 117.8 ps at FF, and its insertion delay 735.8 ps and 456.9 ps (release 1.0, top-33: 167.7/103.2 and 745.5/457.6 ps). Three sinks set the skew, each estimated well at the tree stage and routed differently: the log SRAM's clock wires go to M6 and M7 and come 55 ps early, a probe gate's far leaf goes round bank 0, and the crossbar gates' feed goes round the partitions. The derates add about 80 ps. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um. Three reworks are recorded in `runs/top_clock_tree.rst`, the third of which, the ECO's balance of the routed clock, is in the flow of this commit but not in top-38. On top-39 it estimated 150.6 ps and 97.3 ps and read 151.4 ps and 110.8 ps on its buffered layout, because a 168 um leaf net that it changed was routed again on lower layers. The ECO now changes no clock net over 40 um. On a copy of top-39's routed layout (run top-39t) that form estimates 150.6 ps and 101.6 ps, and its routed result is given in `runs/clock_balance_routes.rst`. The tree stage and global routing still read the constraints before any parasitics (design review V6), and the tree's root buffer is a BUFx8 (V7).
+- The layout check holds each level's clock skew to 100 ps and its insertion delay to 400 ps, as the specification derives them (section Clock tree targets). The partition passes. The top's tree misses both: on top-38 its skew is 205.7 ps at SS and 117.8 ps at FF, and its insertion delay 735.8 ps and 456.9 ps (release 1.0, top-33: 167.7/103.2 and 745.5/457.6 ps). Three sinks set the skew, each estimated well at the tree stage and routed differently: the log SRAM's clock wires go to M6 and M7 and come 55 ps early, a probe gate's far leaf goes round bank 0, and the crossbar gates' feed goes round the partitions. The derates add about 80 ps. The partitions' own trees take 238.8 ps at SS, which leaves the top 161 ps for a reach of 253 um. Three reworks are recorded in `runs/top_clock_tree.rst`, the third of which, the ECO's balance of the routed clock, is in the flow of this commit but not in top-38. On top-39 it estimated 150.6 ps and 97.3 ps and read 151.4 ps and 110.8 ps on its buffered layout, because a 168 um leaf net that it changed was routed again on lower layers. The ECO now changes no clock net over 40 um. On a copy of top-39's routed layout (run top-39t) that form estimated 150.6 ps and 101.6 ps and read 149.2 ps and 100.7 ps once routed, and the ECO's hold there ended at +5.0 ps at FF, +10.3 ps at TT and +8.5 ps at SS (`runs/clock_balance_routes.rst`). Sign-off has not timed that trial. The tree stage and global routing still read the constraints before any parasitics (design review V6), and the tree's root buffer is a BUFx8 (V7).
 - Hold repair at the top loses the routed parasitics of a net where it tried a buffer and took it back (an OpenROAD limitation, traced in `runs/release_eco.rst`). It then over-repairs a path from an input and costs every other path from that input its setup. In the ECO of this commit, hold repair leaves the paths from the inputs to the endpoint buffers, which top-38 predates. There the ECO's timing pass swapped 2 cells to their LVT twins to keep setup at its 15 ps margin.
 - Flat timing (`make flat-timing`) on top-38 misses setup at SS by 1.6 ps in the functional mode, on the input `task_report_ready` to the register port's abort clock gate, where `signoff run` reads +13.2 ps on the same path. Every other figure is met flat, hold among them (+10.7 ps at SS, +3.6 ps at FF, in both modes). The flat session takes the port budgets at the mean clock arrival over every register of the hierarchy, and sign-off at the mean over the top's own registers, with the partitions seen through their timing views. On top-39's routed layout the two lie 12.0 ps apart at SS. The ECO of this commit estimates that difference and swaps the paths from the inputs and to the outputs until they have it with 8 ps to spare, which top-38 predates.
 - The partition's hold margin is +4.3 ps at the fast corner.
