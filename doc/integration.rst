@@ -716,8 +716,8 @@ matter at integration.
   balance read 151.4 ps at SS and 110.8 ps at FF after its buffer round,
   because a long leaf net that it changed came out slower once routed again.
   The ECO now changes no clock net over 40 um. On a copy of top-39's routed
-  layout that form read 149.2 ps at SS and 100.7 ps at FF once routed, on
-  the ECO's own parasitics, and no whole build of it has been timed yet
+  layout that form read 149.2 ps at SS and 100.7 ps at FF once routed, and
+  flat timing passed there, but no whole build of it has been timed yet
   (run records "Clock tree of the top against its targets" and "Hold and
   skew of the routed clock balance").
 * The top's abstract blocks M6 over the whole die, and the top's router has

@@ -127,8 +127,51 @@ then read, on the layout's own parasitics:
 The flat reference there lay 9.7 ps after the top's own at SS, as
 estimated. No path from an input was under 17.7 ps, so no cell was swapped.
 The whole trial took 3 hours 35 minutes at 10 threads, beside the build
-below and the test runs. No final stage, ``signoff run`` or flat timing was
-run on it.
+below and the test runs. Its final stage (``flow/final.tcl``) and the
+flow's final timing, one corner and mode a session as sign-off times them
+(``flow/final_timing.tcl``), were then run on it by their commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
+   * - func
+     - +30.0 ps
+     - +8.5 ps
+     - +10.3 ps
+     - +5.0 ps
+   * - shift
+     - +1,011.0 ps
+     - +23.8 ps
+     - +13.3 ps
+     - +6.1 ps
+
+``make check-layout`` and ``make flat-timing``, run by their scripts on the
+trial's final stage with bank-23 as the partition, read:
+
+.. code-block:: text
+
+   cdu       ss     clk skew ps                           149.2             <= 100  FAIL
+   cdu       ss     clk insertion ps                      727.7             <= 400  FAIL
+   cdu       ff     clk skew ps                           100.7             <= 100  FAIL
+   cdu       ff     clk insertion ps                      457.0             <= 400  FAIL
+
+   mode   corner    setup WNS      setup TNS     hold WNS       hold TNS  unannotated
+   func   ss             30.0            0.0          8.5            0.0            0
+   shift  ss            606.0            0.0          8.5            0.0            0
+   func   ff            237.9            0.0          3.1            0.0            0
+   shift  ff            935.7            0.0          3.1            0.0            0
+   flat_timing: PASS
+
+The skew and insertion still miss the specification's targets, but lie
+under release 1.0's 167.7/103.2 ps and 745.5/457.6 ps. Flat timing passes.
+Its worst hold, +3.1 ps at FF, runs out of bank 0 into the crossbar. The
+trial carries top-39's RTL, that of 42f32e9, and not the task table of this
+commit, and ``signoff run`` was not run on it.
 
 Flat timing's reference
 -----------------------
@@ -171,7 +214,8 @@ own parasitics, as ``make flat-timing`` does. The four partitions hold
 Not measured
 ------------
 
-Sign-off has not timed top-39t, and the build of this flow, runs bank-24
+Sign-off has not timed top-39t, though on top-38 the flow's final timing
+and ``signoff run`` read the same hold at FF (+3.6 ps). The build of this flow, runs bank-24
 and top-40, stopped after the top's global route (see ``README.rst`` of
 this folder). So the hold at TT and FF, the skew and flat timing of a whole
 build of this flow are not measured yet.

@@ -8,7 +8,7 @@ The conflict detection unit (CDU) is the speculative-access ordering table of on
 
 This commit's RTL mends design review B10 in the task table for the case in which eighth lines of other tasks pass the log append. A head is held for a ninth line by an eighth line in the append register only when it belongs to that line's task, compared on the head's task as registered a cycle before, so the compare sits behind flops on both sides. Test `overflow_eighth_lines` (`make bench-extra`) sweeps that case over 1,920 rounds to the interface's bound. It fails on the RTL before the change, with a first touch at up to 18 edges and a ninth line at up to 20 against 16, and passes here, with the first touch at 13 edges at worst and the ninth lines exactly at their bound.
 
-The flow's ECO changes no clock net longer than 40 um, times TT as well as SS and FF, and holds the paths from the inputs and to the outputs to the difference between flat timing's clock reference and sign-off's (`runs/clock_balance_routes.rst`). Those three changes answer the hold misses at TT and FF that the build of 40966aa showed in `signoff run`, the skew that the ECO's clock balance lost once routed, and the flat-timing miss of 1.6 ps. On a copy of top-39's routed layout (run top-39t) the ECO of this commit ended with hold at +5.0 ps at FF, +10.3 ps at TT and +8.5 ps at SS, setup at +30.0 ps and the skew at 149.2 ps at SS and 100.7 ps at FF, on its own parasitics. Top-39 itself had read -19.5 ps of hold at FF and 151.4/110.8 ps of skew after the ECO's buffer round.
+The flow's ECO changes no clock net longer than 40 um, times TT as well as SS and FF, and holds the paths from the inputs and to the outputs to the difference between flat timing's clock reference and sign-off's (`runs/clock_balance_routes.rst`). Those three changes answer the hold misses at TT and FF that the build of 40966aa showed in `signoff run`, the skew that the ECO's clock balance lost once routed, and the flat-timing miss of 1.6 ps. On a copy of top-39's routed layout (run top-39t) the ECO of this commit ended with the skew at 149.2 ps at SS and 100.7 ps at FF, and the flow's final timing, one corner and mode a session, read hold at +5.0 ps at FF, +10.3 ps at TT and +8.5 ps at SS in the functional mode (+6.1, +13.3 and +23.8 ps in shift) and setup at +30.0 ps. There `make check-layout` read the same skew and `make flat-timing` passed, with +30.0 ps of setup and +3.1 ps of hold. The trial carries 42f32e9's RTL, and `signoff run` has not timed it. Top-39 itself had read -19.5 ps of hold at FF and 151.4/110.8 ps of skew after the ECO's buffer round.
 
 This commit has not been laid out to the end. Its build, `make signoff THREADS=12` from a fresh clone of e69300a that was moved to 6259de3 before any stage read a file that changed, so that its layout inputs are this commit's (runs bank-24 and top-40), gave SIGNOFF PASS on the partition with the figures of bank-22 and bank-23. Its top was stopped after global routing, before a detailed route of about three hours that could not have ended within the session, and its stages so far are kept for the next one. A whole build takes more than seven hours. Every layout figure in this README is therefore from the last complete build, runs bank-22 and top-38 of commit 69b3956, whose task table still has the fault above and whose ECO has none of the three changes. On top-38 the partition gives SIGNOFF PASS and the top SIGNOFF OPEN on its IR check alone, a fault of the sign-off command for which `make ir-flat` stands in. The top's clock skew there is 205.7 ps at SS and 117.8 ps at FF, and flat timing misses setup by 1.6 ps. `signoff/pending` lists the hold misses of 40966aa's build, the skew and flat timing until a build of this commit measures them.
 
