@@ -117,7 +117,7 @@ A team reads one level at one corner by setting `corner` and `mode` before sourc
 bash .ci/run
 ```
 
-This runs the checks that every change must pass: the model's unit tests, the sign-off lock, design, bench, coverage and mutant checks of both levels (`make ci-bench`), the flow of `cdu_bank` through placement with its constraints, supplies and scan chains checked (`make ci-flow`), the early sign-off of both levels (`make ci-early`), the floorplan and SLVT checks, the four-state simulation and test `begin_burst`. It installs pytest if it is missing and takes about 20 minutes. The Murphi models run outside CI with `make model`, in about seven minutes, and the full sign-off of both levels with `make signoff`, which takes several hours.
+This runs the checks that every change must pass: the model's unit tests, the sign-off lock, design, bench, coverage and mutant checks of both levels (`make ci-bench`), the flow of `cdu_bank` through placement with its constraints, supplies and scan chains checked (`make ci-flow`), the early sign-off of both levels (`make ci-early`), the floorplan and SLVT checks, the four-state simulation and test `begin_burst`. It installs pytest if it is missing. On commit e9ad682 it took 62 minutes beside a layout run, 36 of them in `make bench-extra`, which builds the simulator once for each of its eight tests. The Murphi models run outside CI with `make model`, in about seven minutes, and the full sign-off of both levels with `make signoff`, which takes several hours.
 
 ## Tools
 
